@@ -77,9 +77,10 @@
       "+test=fullscale",
       "+test=trials",
       "+test=edges",
-      "+test=trials1024"
+      "+test=stale +sram_random=7",
+      "+test=handshake"
     ],
-    "seconds": 17,
+    "seconds": 24,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

@@ -90,11 +90,12 @@ module in ``model/``.
      - With a plain two-flop synchronizer, ``smp_ready`` stayed high for
        three cycles after ``rst_n`` fell and beats were accepted.
      - serious
-     - Synchronizers assert asynchronously and release on the second edge;
-       the synchronized reset gates ``smp_ready``, ``est_valid``,
-       ``ring_out_valid`` and the ring input capture.
-     - bench ``test=resets``: ports fall before the next edge, and an access
-       in the first cycle after each reset ends.
+     - Synchronizers assert asynchronously and release on the second edge,
+       so a short pulse is held; the synchronized reset, retimed as in
+       finding 18, gates ``smp_ready``, ``est_valid``, ``ring_out_valid`` and
+       the ring input capture.
+     - bench ``test=resets``: ports close at the edge at which the logic
+       enters reset, and an access in the first cycle after each reset ends.
    * - 10
      - Scores carried over between searches, since every block added into the
        score store.
@@ -118,9 +119,9 @@ module in ``model/``.
      - Ring frames in the first cycles after its reset had no defined
        outcome, since the ring has no ready.
      - minor
-     - The node takes frames from the third ``ring_clk`` edge after
-       ``ring_rst_n`` rises.
-     - bench ``test=resets``: frames at the second and third edge.
+     - The node takes frames from the fifth ``ring_clk`` edge after
+       ``ring_rst_n`` rises (the third before the retiming of finding 18).
+     - bench ``test=resets``: frames at the fourth and fifth edge.
    * - 14
      - A planned early SRAM clock offset used up skew budget and bought
        nothing.
@@ -145,3 +146,80 @@ module in ``model/``.
      - minor
      - Six multipliers only with a schedule that meets the exact counts.
      - the sizing record of the first synthesis (``runs/``).
+
+Second review
+-------------
+
+A later read of the plan against the requirements worked five more cases
+through it. Each held for the plan as written. The table gives the outcome
+for the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The reset synchronizer's output asserted between clock edges and gated
+       ``smp_ready`` directly. With ``rst_n`` falling 10 ps before an edge,
+       the snapshot buffer's flops could disagree on whether a beat moved,
+       and synchronously reset registers and clock-gate enables inside the
+       block missed setup. No timing check covered the path.
+     - serious
+     - Two plain flip-flops follow the synchronizer in its domain, and only
+       the last drives the logic and the port gating, so the reset changes
+       only on a clock edge. Entry and release are restated in
+       :doc:`interface` (release on the fourth edge, ring frames from the
+       fifth).
+     - bench ``test=resets``: each pin changes mid-cycle, and the ports are
+       checked at every edge against the edge counts; beats at the first two
+       edges transfer, frames at the fourth edge are dropped and at the fifth
+       taken. The run fails on the synchronizer without the plain stages.
+   * - 19
+     - The ratio test scanned all 1,024 score words. After a search of 1,024
+       trials, or after power-up, a search with ``trial_count`` 200 could
+       take a stale word beyond trial 199 as its peak.
+     - serious
+     - Already in the design: words at ``t >= T`` take part in neither scan,
+       including a partly filled last row. Stated in :doc:`spec`.
+     - bench ``test=stale`` over random power-up SRAM contents (T = 201,
+       then 1,024 with its peak at trial 649, then 200), checked against the
+       model; peak search unit bench (``tests/run_peak_tb.sh``) case
+       ``stale``; ``model/test_peak.py``.
+   * - 20
+     - A single scan cannot find the runner-up, because the guard window is
+       known only once the peak is. With guard 10 and values 70, 80, 100 at
+       trials 90, 95, 104, one scan ends with a runner-up of 20 instead of 70
+       and stops the search early.
+     - serious
+     - Already in the design: a second scan for the runner-up, within the
+       tail after the last trial. The example is in :doc:`spec`.
+     - peak search unit bench case ``example`` (runner-up 70, threshold
+       not met); ``model/test_peak.py``, where a one-scan search gives 20.
+   * - 21
+     - The acknowledge falls both at a normal end and at a core reset. With
+       the result request synchronized one ``ring_clk`` edge later than the
+       acknowledge, the ring would report a completed search as a core reset.
+     - moderate
+     - Already in the design: the core drops the acknowledge only after the
+       result handshake has completed, so ``done`` is set first. Stated in
+       :doc:`interface`.
+     - bench ``test=handshake``: twelve searches with the ``ring_clk``
+       edges moved across one ring period; STATUS is read until ``busy``
+       clears and ``core_reset`` must never be set.
+   * - 22
+     - After a core reset 500 beats into a block, the next search sees the
+       marker early. Read as "discard through the next marker", ingest would
+       drop the following good block too and wait forever for a source that
+       sends just one more.
+     - moderate
+     - Already in the design: an early marker ends the dropped block and the
+       next beat is beat 0. Only a missing marker discards through the next
+       marker. Stated, with this example, in :doc:`interface`.
+     - bench ``test=framing``: a core reset after exactly 500 beats, then a
+       search on a source that keeps its place and holds one more block;
+       the estimate must be that block's.

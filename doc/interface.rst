@@ -46,11 +46,14 @@ any time. ``smp_data`` and ``smp_last`` are read only in transfer cycles.
 
 Framing. ``smp_last`` must be high on beat 1,023 and low elsewhere. A block
 whose marker comes early (on beat ``n < 1,023``) or is missing (beat 1,023
-without it) is dropped, and the sticky framing error is set. Ingest then
-discards beats up to and including the next beat that carries ``smp_last``,
-and the beat after that is beat 0 of a new block. For an early marker the
-discarded beat is the marker beat itself. ``smp_ready`` stays high while
-beats are discarded. The framing error is cleared when a search starts.
+without it) is dropped, and the sticky framing error is set. An early marker
+ends the dropped block, so the next beat is beat 0 of a new block. After a
+missing marker, ingest discards beats up to and including the next beat that
+carries ``smp_last``, and the beat after that is beat 0. ``smp_ready`` stays
+high while beats are discarded. For example, when the core alone is reset
+after 500 beats of a block and the source keeps its place, the next search
+counts that block's beat 500 as its beat 0, sees the marker early on its
+beat 523, drops those 524 beats, and takes the source's next block whole. The framing error is cleared when a search starts.
 
 Estimate
 --------
@@ -167,32 +170,49 @@ aborts, and its start bit counts as a refused start, so ``refused`` is set.
 
 When a search finishes, the core loads its result holding registers and
 sends them to the ring by a second four-phase handshake, which starts 52 core
-cycles before ``est_valid`` rises. The core drops its acknowledge only after
-that handshake has completed. The ring sets ``done`` when the results arrive,
-which is before ``est_valid`` rises while both clocks run at their functional
-periods.
+cycles before ``est_valid`` rises. The ring sets ``done`` when the results
+arrive, which is before ``est_valid`` rises while both clocks run at their
+functional periods. The core drops its acknowledge only after that handshake
+has completed. At a normal end the ring has therefore set ``done`` before it
+sees the acknowledge fall, wherever the edges of the two clocks lie, and a
+normal end is never reported as ``core_reset``.
 
 Resets
 ------
 
-Core reset alone (``rst_n`` low). At the falling edge of ``rst_n``,
-``smp_ready`` and ``est_valid`` fall without waiting for a clock edge, and no
-beat transfers until the reset has released. The search ends, ``est_value``
-clears, and the acknowledge drops. The ring sees the acknowledge fall without
-results and sets ``core_reset``. A start that the ring accepts after that is
-served by the core from the second ``clk`` edge after ``rst_n`` rises. The
-result holding registers have no reset and load only at the end of a search,
-so a core reset during the result handshake cannot change results that the
-ring may already be capturing.
+The reset pins are asynchronous. Each domain enters reset at the second
+rising edge of its clock after its reset pin falls, and leaves reset at the
+fourth rising edge after the pin rises. Either can come one edge later when
+the pin changes inside the setup window of the first edge. Below, "enters
+reset" and "leaves reset" mean these edges. A pulse on a reset pin is held
+inside the block until it has passed through, even when it is shorter than a
+clock cycle or the clock is stopped.
 
-Ring reset alone (``ring_rst_n`` low). At the falling edge, ``ring_out_valid``
-falls and the node stops taking frames. All ring registers return to their
-reset values and the ring's half of both handshakes returns to idle. A search
-in the core runs on. The node takes frames from the third ``ring_clk`` rising
-edge after ``ring_rst_n`` rises. Frames that arrive earlier are dropped. For
-two cycles after that the ring refuses starts while the acknowledge
-synchronizer refills, and while the core's search is still running it stays
-busy. The results of that search arrive as usual.
+Core reset alone (``rst_n`` low). A beat that transfers at or before the
+edge at which the core enters reset is taken and then lost with its block.
+Just after that edge ``smp_ready`` and ``est_valid`` fall, and no beat
+transfers until the core has left reset. The search ends, ``est_value``
+clears, and the acknowledge drops. The ring sees the acknowledge fall without
+results and sets ``core_reset``. A start request that is pending when the
+core leaves reset is captured through the request synchronizer, so
+``smp_ready`` rises within the bound given below. The result holding
+registers have no reset and load only at the end of a search, so a core
+reset during the result handshake cannot change results that the ring may
+already be capturing.
+
+Ring reset alone (``ring_rst_n`` low). A frame that the node takes at or
+before the edge at which the ring enters reset may pass or be cut off, and
+the reset then returns any register it wrote to its reset value. Just after
+that edge ``ring_out_valid`` falls, and frames are dropped until the node
+takes frames again. All ring registers return
+to their reset values and the ring's half of both handshakes returns to idle.
+A search in the core runs on. The node takes frames from the fifth
+``ring_clk`` rising edge after ``ring_rst_n`` rises, the first edge after the
+ring has left reset. Frames that arrive earlier are dropped. For two cycles
+after that the ring refuses starts while the acknowledge synchronizer
+refills, so a start is accepted from the seventh edge, and while the core's
+search is still running it stays busy. The results of that search arrive as
+usual.
 
 A core reset while the result handshake runs, before ``est_valid``, ends in
 one of two ways, depending on where the ring's clock edges fall: the ring has
@@ -201,8 +221,8 @@ already captured the results and reports ``done``, or it has not and reports
 reset while idle changes no ring status.
 
 In test mode (``test_mode`` high) the reset pins drive the resets directly,
-so the node takes a frame at the first ``ring_clk`` edge after
-``ring_rst_n`` rises.
+so each domain enters and leaves reset with its pin, and the node takes a
+frame at the first ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Timing across the clock domains
 -------------------------------

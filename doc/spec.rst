@@ -213,6 +213,16 @@ value is ``v_t = max(I_t, S_t)`` for ``t < T``.
 2. The runner-up ``Vr`` is the largest ``v_t`` with ``|t - P| > guard``, or 0
    if no trial qualifies.
 
+Words at ``t >= T`` take part in neither scan, including the unused words of
+a partly filled last row. They hold the scores of an earlier search with a
+larger T, or whatever the macros held at power-up. The guard window is known
+only once the peak is, so the runner-up needs the second scan: in one scan a
+trial that leads for a while rejects its own neighbours, and the best trial
+outside the final peak's window can be lost. For example, with ``guard`` 10,
+values 70, 80 and 100 at trials 90, 95 and 104 and at most 20 elsewhere, the
+peak is 104 and ``Vr`` is 70 (trial 90), while a single scan would end with 20.
+The two scans take 512 cycles of the tail after the last coarse trial.
+
 The threshold is formed on one multiplier with ``a = (Vr[31:17], Vr[16:2])``
 and ``b = (ratio, 0)``::
 
@@ -365,13 +375,26 @@ clock         port          period                        logic
 The two clocks are asynchronous. Each reset port (``rst_n``, ``ring_rst_n``)
 is active low and asynchronous at the pin. It enters a two-flop synchronizer
 in its own domain built from ``DFFASRHQNx1`` cells behind the wrapper
-``cde_reset_sync``, so the domain's reset asserts at once and releases on the
-second rising edge. All other flip-flops reset synchronously from that
-signal, because the scan flip-flops of the library have no asynchronous
-reset. The synchronized reset also gates ``smp_ready``, ``est_valid``,
-``ring_out_valid`` and the ring's input capture directly. In test mode
-(``test_mode`` high) the synchronizer is bypassed and the pin drives the
-reset.
+``cde_reset_sync``. These two stages assert as soon as the pin falls, so a
+reset pulse is held even while the clock is stopped, and they release on the
+second rising edge after the pin rises. Two plain flip-flops follow them in
+the same domain, and only the last of these drives the domain's reset. The
+reset therefore changes only on a clock edge, in both directions, and every
+path from it is an ordinary timed path. Without the plain stages the reset
+would fall between edges when the pin asserts, and a register or a receiver
+at a port could then see a transfer that its neighbour did not see. The
+first plain stage can go metastable at that moment, and the second one gives
+it a cycle to settle.
+
+All other flip-flops reset synchronously from the last stage, because the
+scan flip-flops of the library have no asynchronous reset. The same signal
+gates ``smp_ready``, ``est_valid``, ``ring_out_valid`` and the ring's input
+capture, so these ports close on the edge at which the logic behind them
+enters reset. Counted from the pins, the domain enters reset at the second
+rising edge after its reset pin falls and leaves it at the fourth rising edge
+after the pin rises (one edge later in each case if the pin changes inside
+the setup window of the first edge). In test mode (``test_mode`` high) the
+synchronizer and the plain stages are bypassed and the pin drives the reset.
 
 A reset of one domain alone returns that domain's half of every handshake to
 idle, and the other half follows. What each reset does at the ports is given

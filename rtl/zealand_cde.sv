@@ -232,7 +232,9 @@ module zealand_cde import cde_pkg::*; (
     .aux_im(aux_im)
   );
 
-  // Port gating: the synchronized resets assert at once, so these fall with the pins.
+  // Port gating
+  // The ports close on the same edge as the logic behind them enters reset,
+  // one cycle before the gated units drop their own valid and ready.
   assign smp_ready = ingest_ready & ~core_reset;
   assign est_valid = estimate_valid & ~core_reset;
   assign ring_out_valid = ring_frame_valid & ~ring_reset;

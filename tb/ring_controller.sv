@@ -17,7 +17,28 @@ module ring_controller (
   logic        sampled_valid = 1'b0;
   logic        sampled_taken = 1'b0;
   logic [47:0] sampled_frame = '0;
-  int          release_edges = 0;
+
+  // Ring reset as counted from the pin
+  // The ring enters reset at the second edge after ring_rst_n falls and leaves it at
+  // the fourth after the pin rises. Nothing is judged before the first reset has
+  // acted, since the design may start in any state.
+  logic in_reset = 1'b1;
+  logic judged = 1'b0;
+  int   fall_edges = -1;
+  int   rise_edges = -1;
+
+  always @(negedge ring_rst_n) begin
+    fall_edges = 0;
+    rise_edges = -1;
+  end
+
+  always @(posedge ring_rst_n)
+    rise_edges = 0;
+
+  // In test mode the pin is the reset
+  function automatic logic reset_now();
+    return test_mode ? !ring_rst_n : in_reset;
+  endfunction
 
   // Frames seen leaving the node
   logic [47:0] out_frames [$];
@@ -38,12 +59,13 @@ module ring_controller (
 
   // Node check
   // Each frame that the node took must leave one cycle later, as a response when it
-  // was a request with hop 0 and otherwise forwarded with the hop one lower. Frames
-  // that the node dropped, and idle cycles, must give no frame.
+  // was a request with hop 0 and otherwise forwarded with the hop one lower, unless
+  // the ring has entered reset in between. Frames that the node dropped, and idle
+  // cycles, must give no frame.
   always @(posedge ring_clk) begin
     edges <= edges + 1;
 
-    if (sampled_taken && ring_rst_n) begin
+    if (sampled_taken && !reset_now()) begin
       if (!ring_out_valid)
         fail($sformatf("no frame out after frame %h", sampled_frame));
       else if (!sampled_frame[47] && sampled_frame[45:42] == 4'd0) begin
@@ -55,7 +77,7 @@ module ring_controller (
           fail($sformatf("forwarded frame %h, expected %h", ring_out_data,
                          {sampled_frame[47:46], sampled_frame[45:42] - 4'd1, sampled_frame[41:0]}));
       end
-    end else if (ring_out_valid) begin
+    end else if (ring_out_valid && judged) begin
       fail($sformatf("frame %h out with no frame taken the cycle before", ring_out_data));
     end
 
@@ -65,12 +87,25 @@ module ring_controller (
         $display("ring out %h at edge %0d", ring_out_data, edges);
     end
 
-    // The node takes frames from the third edge after the reset pin rises, and in
-    // test mode, where the pin drives the reset, from the first.
     sampled_valid <= ring_in_valid;
     sampled_frame <= ring_in_data;
-    sampled_taken <= ring_in_valid && ring_rst_n && (test_mode || release_edges >= 2);
-    release_edges <= ring_rst_n ? release_edges + 1 : 0;
+    sampled_taken <= ring_in_valid && !reset_now();
+
+    if (fall_edges >= 0) begin
+      fall_edges++;
+      if (fall_edges == 2) begin
+        in_reset = 1'b1;
+        judged = 1'b1;
+        fall_edges = -1;
+      end
+    end
+    if (ring_rst_n && rise_edges >= 0) begin
+      rise_edges++;
+      if (rise_edges == 4) begin
+        in_reset = 1'b0;
+        rise_edges = -1;
+      end
+    end
   end
 
   // Raw drive
@@ -80,6 +115,12 @@ module ring_controller (
   task automatic put(input logic [47:0] frame);
     @(posedge ring_clk);
     #0.5;
+    ring_in_valid = 1'b1;
+    ring_in_data = frame;
+  endtask
+
+  // Drives a frame at once, for the edge ahead
+  task automatic drive_now(input logic [47:0] frame);
     ring_in_valid = 1'b1;
     ring_in_data = frame;
   endtask

@@ -25,17 +25,19 @@ module sample_source (
   int next_early_marker_beat [0:MAX_BLOCKS-1];
   int next_missing_marker_tail [0:MAX_BLOCKS-1];
   logic restart_pending = 1'b0;
+  logic resume_pending = 1'b0;
   logic enabled = 1'b0;
   logic next_enabled = 1'b0;
 
   // Stream position
   // Phase 0 sends the good copy of the block, phase 1 a copy with an early marker,
-  // phase 2 a copy without its marker, phase 3 the junk beats up to the next marker.
+  // phase 2 a copy without its marker, phase 3 the junk beats up to the next marker,
+  // and phase 4 the rest of a block that a core reset cut off.
   int block = 0;
   int beat = 0;
   int phase = 0;
 
-  // Records of the good blocks
+  // Records of the good blocks, in the order they were sent
   longint unsigned first_beat_cycle [0:MAX_BLOCKS-1];
   longint unsigned last_beat_cycle [0:MAX_BLOCKS-1];
   longint unsigned ready_gap [0:MAX_BLOCKS-1];
@@ -108,6 +110,12 @@ module sample_source (
     restart_pending = 1'b1;
   endfunction
 
+  // Clears the records but keeps the place, as a source that did not see a core
+  // reset would. The block under way is finished and counts as lost.
+  function automatic void resume();
+    resume_pending = 1'b1;
+  endfunction
+
   function automatic logic [127:0] junk();
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
@@ -129,8 +137,8 @@ module sample_source (
     if (smp_ready && blocks_done > 0 && !ready_seen_after_last) begin
       ready_seen_after_last = 1'b1;
       ready_after_last_cycle = cycle;
-      if (block < MAX_BLOCKS)
-        ready_gap[block] = cycle - last_beat_cycle[block-1];
+      if (blocks_done < MAX_BLOCKS)
+        ready_gap[blocks_done] = cycle - last_beat_cycle[blocks_done-1];
     end
 
     // Transfer at this edge
@@ -139,9 +147,9 @@ module sample_source (
       case (phase)
         0: begin
           if (beat == 0)
-            first_beat_cycle[block] = cycle;
+            first_beat_cycle[blocks_done] = cycle;
           if (beat == BEATS - 1) begin
-            last_beat_cycle[block] = cycle;
+            last_beat_cycle[blocks_done] = cycle;
             blocks_done++;
             block++;
             beat = 0;
@@ -168,11 +176,20 @@ module sample_source (
             beat++;
           end
         end
-        default: begin
+        3: begin
           if (beat == missing_marker_tail[block] - 1) begin
             beat = 0;
             phase = 0;
             missing_marker_tail[block] = 0;
+          end else begin
+            beat++;
+          end
+        end
+        default: begin
+          if (beat == BEATS - 1) begin
+            block++;
+            beat = 0;
+            phase = block < MAX_BLOCKS ? start_phase(block) : 0;
           end else begin
             beat++;
           end
@@ -189,6 +206,20 @@ module sample_source (
       block = 0;
       beat = 0;
       phase = start_phase(0);
+      blocks_done = 0;
+      transfers = 0;
+      ready_seen_after_last = 1'b0;
+      for (int b = 0; b < MAX_BLOCKS; b++) begin
+        first_beat_cycle[b] = 0;
+        last_beat_cycle[b] = 0;
+        ready_gap[b] = 0;
+      end
+    end
+
+    if (resume_pending) begin
+      resume_pending = 1'b0;
+      if (phase == 0 && beat != 0)
+        phase = 4;
       blocks_done = 0;
       transfers = 0;
       ready_seen_after_last = 1'b0;
@@ -220,9 +251,13 @@ module sample_source (
           smp_data <= beats[block*BEATS + beat];
           smp_last <= 1'b0;
         end
-        default: begin
+        3: begin
           smp_data <= junk();
           smp_last <= beat == missing_marker_tail[block] - 1;
+        end
+        default: begin
+          smp_data <= beats[block*BEATS + beat];
+          smp_last <= beat == BEATS - 1;
         end
       endcase
     end

@@ -75,18 +75,39 @@ module zealand_cde_tb;
     end
   end
 
+  // align_ring_clock() stretches one low phase of ring_clk, so that its rising
+  // edges from then on fall at a given time plus whole ring periods.
+  realtime clk_rise_time = 0.0;
+  realtime ring_rise_time = -1.0;
+
   initial begin
+    realtime rise;
     #3.217;
     forever begin
       ring_clk = 1'b1;
       #5.0;
       ring_clk = 1'b0;
-      #5.0;
+      if (ring_rise_time >= 0.0) begin
+        rise = ring_rise_time;
+        while (rise < $realtime + 5.0)
+          rise += 10.0;
+        ring_rise_time = -1.0;
+        #(rise - $realtime);
+      end else begin
+        #5.0;
+      end
     end
   end
 
-  always @(posedge clk)
+  task automatic align_ring_clock(input realtime rise);
+    ring_rise_time = rise;
+    @(posedge ring_clk);
+  endtask
+
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_time = $realtime;
+  end
 
   // Core cycle count at the last ring edge
   longint unsigned ring_edge_cycle = 0;
@@ -174,12 +195,33 @@ module zealand_cde_tb;
     return errors + ring.errors + source.errors;
   endfunction
 
+  // Core reset as counted from the pin
+  // The core enters reset at the second edge after rst_n falls and leaves it at the
+  // fourth after the pin rises. In test mode the pin is the reset. Nothing is judged
+  // before the first reset has acted, since the design may start in any state.
+  logic core_in_reset = 1'b1;
+  logic core_judged = 1'b0;
+  int core_fall_edges = -1;
+  int core_rise_edges = -1;
+  int core_reset_edges = 0;
+  longint unsigned core_left_cycle = 0;
+
+  always @(negedge rst_n) begin
+    core_fall_edges = 0;
+    core_rise_edges = -1;
+  end
+
+  always @(posedge rst_n)
+    core_rise_edges = 0;
+
+  function automatic logic core_reset_now();
+    return test_mode ? !rst_n : core_in_reset;
+  endfunction
+
   // Core port monitor
   // Outside reset est_value may change only in the cycle in which est_valid rises.
-  // In reset, and up to the second edge after rst_n rises, no port may offer a
-  // transfer.
-  int core_release_edges = 0;
-  int core_reset_edges = 0;
+  // In reset no port may offer a transfer, and est_value reads 0 from the edge after
+  // the one at which the core entered reset.
   int est_rises = 0;
   longint unsigned est_rise_cycle = 0;
   longint unsigned est_fall_cycle = 0;
@@ -189,15 +231,20 @@ module zealand_cde_tb;
   logic previous_ready = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n || (!test_mode && core_release_edges < 2)) begin
-      if (smp_ready)
-        fail("smp_ready high while the core is in reset");
-      if (est_valid)
-        fail("est_valid high while the core is in reset");
-      if (!rst_n && core_reset_edges >= 2 && est_value != 32'd0)
-        fail($sformatf("est_value %h not cleared by the core reset", est_value));
-    end else if (est_value != previous_est_value && !(est_valid && !previous_est_valid)) begin
-      fail($sformatf("est_value changed from %h to %h without est_valid rising", previous_est_value, est_value));
+    if (core_reset_now()) begin
+      if (core_judged || test_mode) begin
+        if (smp_ready)
+          fail("smp_ready high while the core is in reset");
+        if (est_valid)
+          fail("est_valid high while the core is in reset");
+        if (core_reset_edges >= 1 && est_value != 32'd0)
+          fail($sformatf("est_value %h not cleared by the core reset", est_value));
+      end
+      core_reset_edges++;
+    end else begin
+      if (est_value != previous_est_value && !(est_valid && !previous_est_valid))
+        fail($sformatf("est_value changed from %h to %h without est_valid rising", previous_est_value, est_value));
+      core_reset_edges = 0;
     end
 
     if (est_valid && !previous_est_valid) begin
@@ -212,8 +259,22 @@ module zealand_cde_tb;
     previous_est_value = est_value;
     previous_ready = smp_ready;
 
-    core_release_edges <= !rst_n ? 0 : core_release_edges < 1000 ? core_release_edges + 1 : core_release_edges;
-    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+    if (core_fall_edges >= 0) begin
+      core_fall_edges++;
+      if (core_fall_edges == 2) begin
+        core_in_reset = 1'b1;
+        core_judged = 1'b1;
+        core_fall_edges = -1;
+      end
+    end
+    if (rst_n && core_rise_edges >= 0) begin
+      core_rise_edges++;
+      if (core_rise_edges == 4) begin
+        core_in_reset = 1'b0;
+        core_left_cycle = cycle;
+        core_rise_edges = -1;
+      end
+    end
   end
 
   // Watchdog
@@ -245,42 +306,98 @@ module zealand_cde_tb;
     last_results_known = 1'b1;
   endfunction
 
+  // Both pins rise in the middle of a cycle of their clocks
   task automatic reset_all();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     forget_results();
     #40.0;
+    @(negedge clk);
     rst_n = 1'b1;
-    #3.1;
+    @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring.wait_cycles(8);
   endtask
 
-  // rst_n falls between edges, and smp_ready and est_valid must already be low
-  // before the next edge.
+  // Core reset pin
+  task automatic check_ports_held(input int edge_index, input logic ready_before, input logic valid_before,
+                                  inout int transfers_due);
+    if (smp_ready !== ready_before)
+      fail($sformatf("smp_ready changed from %0d before edge %0d after rst_n fell", ready_before, edge_index));
+    if (est_valid !== valid_before)
+      fail($sformatf("est_valid changed from %0d before edge %0d after rst_n fell", valid_before, edge_index));
+    if (smp_ready && smp_valid)
+      transfers_due++;
+  endtask
+
+  // rst_n falls in the middle of a cycle. smp_ready and est_valid must hold their
+  // levels up to and including the second edge after it, so a beat offered at those
+  // edges transfers, and both must be low just after that edge.
   task automatic assert_core_reset();
-    @(posedge clk);
-    #(period_ns * 0.3);
+    logic ready_before;
+    logic valid_before;
+    int transfers_due;
+
+    @(negedge clk);
+    ready_before = smp_ready;
+    valid_before = est_valid;
+    transfers_due = source.transfers;
     rst_n = 1'b0;
+    #(period_ns * 0.3);
+    check_ports_held(1, ready_before, valid_before, transfers_due);
+    @(negedge clk);
+    check_ports_held(2, ready_before, valid_before, transfers_due);
+    @(posedge clk);
     #(period_ns * 0.2);
     if (smp_ready)
-      fail("smp_ready did not fall with rst_n");
+      fail("smp_ready high just after the edge at which the core entered reset");
     if (est_valid)
-      fail("est_valid did not fall with rst_n");
+      fail("est_valid high just after the edge at which the core entered reset");
+    if (!core_in_reset)
+      fail("bench: core reset not counted at the second edge after rst_n fell");
+    check_value("beats taken up to the edge at which the core entered reset", source.transfers, transfers_due);
   endtask
 
   task automatic release_core_reset();
-    @(posedge clk);
-    #(period_ns * 0.6);
+    @(negedge clk);
     rst_n = 1'b1;
   endtask
 
+  task automatic wait_core_out_of_reset();
+    while (core_in_reset)
+      @(posedge clk);
+  endtask
+
+  // Ring reset pin
+  // ring_rst_n falls in the middle of a cycle while reads of IDENT stream in. The
+  // responses to the frames taken before the fall and at the first edge after it
+  // leave at the first and second edges, and ring_out_valid is low just after the
+  // second, which cuts off the response to the frame taken there.
   task automatic assert_ring_reset();
-    #2.0;
+    ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
+    ring.out_frames.delete();
+    ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
+    @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    #0.5;
+    ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
+    if (!ring_out_valid)
+      fail("ring_out_valid low before the first edge after ring_rst_n fell");
+    ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
     if (ring_out_valid)
-      fail("ring_out_valid did not fall with ring_rst_n");
+      fail("ring_out_valid high just after the edge at which the ring entered reset");
+    ring.idle();
+    ring.wait_cycles(2);
+    if (ring.out_frames.size() != 2)
+      fail($sformatf("%0d responses at the two edges after ring_rst_n fell, expected 2", ring.out_frames.size()));
+    foreach (ring.out_frames[i])
+      check_value("IDENT read around a ring reset", ring.out_frames[i][31:0], ident);
+  endtask
+
+  // ring_rst_n rises in the middle of a cycle. A frame put next is taken at the
+  // second edge after it.
+  task automatic release_ring_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
   endtask
 
   // Ring access
@@ -713,8 +830,58 @@ module zealand_cde_tb;
     run_case("saturate", 0, 1'b0);
   endtask
 
-  task automatic test_trials1024();
+  // Scores left in the store. Words at t >= T hold what the macros held at power-up
+  // (the run sets +sram_random), or the scores of the 1,024 trials before, whose
+  // peak lies beyond trial 200, and must change nothing. T = 201 leaves three stale
+  // words in the last row.
+  task automatic test_stale();
+    int seed;
+    if (!$value$plusargs("sram_random=%d", seed))
+      fail("the stale run needs +sram_random=SEED");
+    run_case("stale201", 0, 1'b0);
     run_case("trials1024", 0, 1'b0);
+    run_case("stale200", 0, 1'b0);
+  endtask
+
+  // A normal end is never reported as a core reset, wherever the ring's edges fall
+  // against the core's. The handshake runs a fixed number of core cycles after the
+  // last beat, so during the trials of each search the ring clock is moved to put its
+  // edges another twelfth of a ring period later against the core edge 2,000 cycles
+  // after that beat. STATUS is then read from est_valid until busy falls.
+  task automatic test_handshake();
+    logic ok;
+    logic [31:0] status;
+    int reads;
+    realtime offset;
+
+    for (int step = 0; step < 12; step++) begin
+      begin_search("trials1", 0, ok);
+      if (!ok) begin
+        recover();
+        return;
+      end
+      wait_blocks(1, search_limit(0));
+      while (cycle < source.last_beat_cycle[0] + 2000)
+        @(negedge clk);
+      offset = (step + 0.5) * 10.0 / 12.0;
+      $display("ring edges %0.3f ns after the core edge 2,000 cycles after the last beat", offset);
+      align_ring_clock(clk_rise_time + offset);
+      wait_estimate(search_limit(0), ok);
+      if (!ok)
+        return;
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+        if (status[CORE_RESET])
+          fail($sformatf("STATUS %h reports core_reset after a normal end, read %0d after est_valid", status, reads));
+        if (!status[BUSY] && !status[DONE])
+          fail($sformatf("STATUS %h not busy without done, read %0d after est_valid", status, reads));
+      end while (status[BUSY] && reads < 100);
+      if (status[BUSY])
+        fail($sformatf("still busy %0d reads after est_valid", reads));
+      finish_search(1'b0);
+    end
   endtask
 
   // Back-pressure: the ingest window and INGEST_CYCLES grow by the idle cycles, and
@@ -767,6 +934,37 @@ module zealand_cde_tb;
     end
     source.plan_clear();
     expect_frame_error = 1'b0;
+
+    // Early marker after a core reset. The core is reset after 500 beats of a block
+    // and the source keeps its place, so the next search counts beat 500 as its beat
+    // 0 and sees the marker early on its beat 523. It drops those 524 beats and takes
+    // the source's next block whole. The file ends there, so a core that wanted more
+    // beats would give no estimate.
+    begin_search("second_block", 0, ok);
+    if (!ok) begin
+      recover();
+      return;
+    end
+    while (source.transfers < 497 && $realtime < watchdog_deadline)
+      @(negedge clk);
+    assert_core_reset();
+    check_value("beats of the interrupted block", source.transfers, 500);
+    wait_status(32'h3F, status_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0), 40, "core_reset in the first block", status);
+    release_core_reset();
+    wait_core_out_of_reset();
+    source.resume();
+    ring.wait_cycles(1);
+    start_search(ok);
+    if (!ok)
+      return;
+    wait_blocks(1, search_limit(0));
+    read_status(status);
+    if (!status[FRAME_ERROR] || !status[BUSY])
+      fail($sformatf("STATUS %h while the search runs after a short block, expected busy and frame_error", status));
+    expect_frame_error = 1'b1;
+    finish_search(1'b0);
+    expect_frame_error = 1'b0;
+    check_value("blocks left in the file", source.blocks_in_file - source.block, 0);
   endtask
 
   // Register map, frame forwarding, refusals while busy, and aborts
@@ -986,30 +1184,39 @@ module zealand_cde_tb;
       fail($sformatf("%0d beats taken after an abort right after the start", source.transfers - taken));
     expect_register(REG_STATUS, status_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS long after an abort right after the start");
 
-    // Test mode: ring_rst_n acts without the synchronizer, so the node takes a frame
-    // at the first edge after it rises.
+    // Test mode: ring_rst_n acts without the synchronizer, so ring_out_valid falls
+    // with the pin and the node takes a frame at the first edge after it rises.
     write_field(REG_ETA_START, 32'd9);
     ring.wait_cycles(1);
     #1.0;
     test_mode = 1'b1;
     ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
     ring.idle();
-    assert_ring_reset();
+    @(negedge ring_clk);
+    if (!ring_out_valid)
+      fail("no response to a read in test mode");
+    ring_rst_n = 1'b0;
+    #0.5;
+    if (ring_out_valid)
+      fail("ring_out_valid did not fall with ring_rst_n in test mode");
     ring.wait_cycles(2);
-    #3.0;
+    @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    ring.put(ring.request(1'b0, REG_ETA_START, 32'd0));
+    ring.drive_now(ring.request(1'b0, REG_ETA_START, 32'd0));
     ring.idle();
     @(negedge ring_clk);
     if (!ring_out_valid)
       fail("no response to a frame at the first edge after ring_rst_n rose in test mode");
     else
       check_value("ETA_START after a ring reset in test mode", ring_out_data[31:0], 0);
-    ring.wait_cycles(1);
+
+    // The synchronizer has released by the time test mode ends, so the ring stays
+    // out of reset.
+    ring.wait_cycles(4);
     #1.0;
     test_mode = 1'b0;
     forget_results();
-    ring.wait_cycles(4);
+    expect_register(REG_ETA_START, 32'd0, "ETA_START after leaving test mode");
   endtask
 
   // Resets, each alone in mid-traffic, with an access in the first cycle after each
@@ -1028,8 +1235,8 @@ module zealand_cde_tb;
     int delay;
     longint unsigned target;
 
-    // Core reset during ingest; the ring accepts a start while rst_n is still low,
-    // and the core serves it once the reset releases.
+    // Core reset during ingest. The ring accepts a start while the core is in reset,
+    // and the core serves it once it has left reset.
     begin_search("single", 0, ok);
     if (!ok) begin
       recover();
@@ -1046,7 +1253,7 @@ module zealand_cde_tb;
     check_value("start during core reset, response", response[1:0], 1);
     ring.wait_cycles(5);
     if (source.transfers != 0)
-      fail("beats taken while rst_n was low");
+      fail("beats taken while the core was in reset");
     release_core_reset();
     released = cycle;
     while (!smp_ready && cycle < released + 40)
@@ -1062,16 +1269,17 @@ module zealand_cde_tb;
     if (results[8] > est_rise_cycle - released)
       fail($sformatf("SEARCH_CYCLES %0d exceeds the %0d cycles since the reset released", results[8], est_rise_cycle - released));
 
-    // est_valid falls at once with rst_n, and est_value clears
+    // Idle core reset: est_valid falls, est_value clears, and the ring keeps done
     assert_core_reset();
     repeat (4) @(posedge clk);
     release_core_reset();
-    repeat (4) @(posedge clk);
+    wait_core_out_of_reset();
+    @(posedge clk);
     if (est_valid || est_value != 0)
       fail($sformatf("after a core reset est_valid is %0d and est_value %h", est_valid, est_value));
     wait_status(32'h3F, status_word(1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0), 20, "done kept over an idle core reset", status);
 
-    // Core reset during the trials; a start in the first ring cycle after it ends
+    // Core reset during the trials, and a start as soon as the core has left reset
     begin_search("trials3", 0, ok);
     if (!ok) begin
       recover();
@@ -1083,10 +1291,32 @@ module zealand_cde_tb;
     wait_status(32'h3F, status_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0), 40, "core_reset after rst_n in the trials", status);
     source.restart(0, 1'b1);
     #(period_ns * 3);
-    rst_n = 1'b1;
+    release_core_reset();
+    wait_core_out_of_reset();
     start_search(ok);
     if (ok)
       finish_search(1'b0);
+
+    // Test mode: rst_n is the core's reset, so est_valid falls with the pin and
+    // est_value clears at the next edge. The synchronizer has released by the time
+    // test mode ends, so the core stays out of reset.
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(period_ns * 0.2);
+    if (est_valid)
+      fail("est_valid did not fall with rst_n in test mode");
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (est_value != 32'd0)
+      fail($sformatf("est_value %h one edge after rst_n fell in test mode", est_value));
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_status(32'h3F, status_word(1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0), 20, "done kept over a core reset in test mode", status);
 
     // rst_n pulsed 1 to 5 cycles after est_valid rises, and then later. At the
     // functional periods the ring holds the results before est_valid rises, so the
@@ -1104,12 +1334,8 @@ module zealand_cde_tb;
       rises = est_rises;
       wait (est_rises != rises);
       repeat (delay - 1) @(posedge clk);
-      #(period_ns * 0.3);
-      rst_n = 1'b0;
-      #(period_ns * 0.2);
-      if (est_valid)
-        fail("est_valid did not fall with rst_n");
-      repeat (3) @(posedge clk);
+      assert_core_reset();
+      repeat (2) @(posedge clk);
       release_core_reset();
       wait_status(32'h1, 32'h0, 60, "not busy after a core reset at the result handshake", status);
       for (int i = 0; i < 9; i++)
@@ -1151,9 +1377,8 @@ module zealand_cde_tb;
       #((target - cycle - 20) * period_ns);
       while (cycle < target)
         @(posedge clk);
-      #(period_ns * 0.3);
-      rst_n = 1'b0;
-      repeat (3) @(posedge clk);
+      assert_core_reset();
+      repeat (2) @(posedge clk);
       release_core_reset();
       wait_status(32'h1, 32'h0, 60, "not busy after a core reset in the result handshake", status);
       for (int i = 0; i < 9; i++)
@@ -1178,9 +1403,9 @@ module zealand_cde_tb;
         fail($sformatf("est_valid rose after rst_n %0d cycles before it was due", delay));
     end
 
-    // Ring reset during the trials. Frames at the first and second edge after
-    // ring_rst_n rises are dropped, and a start at the third is taken and refused
-    // while the core's search runs on.
+    // Ring reset during the trials. Writes up to the fourth edge after ring_rst_n
+    // rises are dropped, a read at the fifth is served, and a start at the sixth is
+    // refused while the core's search runs on.
     begin_search("single", 0, ok);
     if (!ok) begin
       recover();
@@ -1188,21 +1413,26 @@ module zealand_cde_tb;
     end
     wait_blocks(expected[X_BLOCK_COUNT], search_limit(0));
     #(period_ns * 15000);
-    ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
-    ring.idle();
     assert_ring_reset();
-    repeat (4)
+    repeat (3)
       ring.put(ring.request(1'b1, REG_ETA_START, 32'h55));
-    #3.0;
-    ring_rst_n = 1'b1;
+    ring.idle();
+    release_ring_reset();
+    ring.out_frames.delete();
+    ring.idle();
     ring.put(ring.request(1'b1, REG_GUARD, 32'h77));
+    ring.put(ring.request(1'b1, REG_GUARD, 32'h77));
+    ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
     ring.put(ring.request(1'b1, REG_CONTROL, 32'd1));
     ring.idle();
-    @(negedge ring_clk);
-    if (!ring_out_valid)
-      fail("no response to a start at the third edge after ring_rst_n rose");
-    else
-      check_value("start at the third edge after a ring reset mid-search, response", ring_out_data[1:0], 0);
+    ring.wait_cycles(2);
+    if (ring.out_frames.size() != 2) begin
+      fail($sformatf("%0d responses to the frames at the third to sixth edges after ring_rst_n rose, expected 2",
+                     ring.out_frames.size()));
+    end else begin
+      check_value("IDENT read at the fifth edge after a ring reset", ring.out_frames[0][31:0], ident);
+      check_value("start at the sixth edge after a ring reset mid-search, response", ring.out_frames[1][1:0], 0);
+    end
     ring.wait_cycles(6);
     expect_register(REG_STATUS, status_word(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1), "STATUS after a ring reset mid-search");
     expect_register(REG_ETA_START, 32'd0, "ETA_START after a ring reset");
@@ -1218,26 +1448,35 @@ module zealand_cde_tb;
     check_search_cycles = 1'b1;
     expect_refused = 1'b0;
 
-    // Ring reset while idle: a start at the third edge is still refused, a later one
-    // is accepted.
-    ring.put(ring.request(1'b0, REG_IDENT, 32'd0));
-    ring.idle();
+    // Ring reset while idle. A start at the fourth edge after ring_rst_n rises is
+    // dropped, starts at the fifth and sixth are refused while the acknowledge
+    // synchronizer refills, and one at the seventh is accepted. An abort at the
+    // eighth ends that search.
+    source.restart(0, 1'b0);
     assert_ring_reset();
     forget_results();
     ring.wait_cycles(3);
-    #3.0;
-    ring_rst_n = 1'b1;
-    ring.idle();
-    ring.put(ring.request(1'b1, REG_CONTROL, 32'd1));
-    ring.idle();
-    @(negedge ring_clk);
-    if (!ring_out_valid)
-      fail("no response to a start at the third edge after an idle ring reset");
-    else
-      check_value("start at the third edge after an idle ring reset, response", ring_out_data[1:0], 0);
-    ring.wait_cycles(6);
-    if (est_valid != 1'b1)
+    release_ring_reset();
+    if (!est_valid)
       fail("est_valid fell on a ring reset");
+    ring.out_frames.delete();
+    ring.idle();
+    ring.idle();
+    repeat (4)
+      ring.put(ring.request(1'b1, REG_CONTROL, 32'd1));
+    ring.put(ring.request(1'b1, REG_CONTROL, 32'd2));
+    ring.idle();
+    ring.wait_cycles(2);
+    if (ring.out_frames.size() != 4) begin
+      fail($sformatf("%0d responses to the frames at the fourth to eighth edges after an idle ring reset, expected 4",
+                     ring.out_frames.size()));
+    end else begin
+      check_value("start at the fifth edge after an idle ring reset, response", ring.out_frames[0][1:0], 0);
+      check_value("start at the sixth edge after an idle ring reset, response", ring.out_frames[1][1:0], 0);
+      check_value("start at the seventh edge after an idle ring reset, response", ring.out_frames[2][1:0], 1);
+      check_value("abort at the eighth edge after an idle ring reset, response", ring.out_frames[3][1:0], 2);
+    end
+    wait_status(32'h1F, status_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0), 60, "aborted after the start at the seventh edge", status);
     run_case("trials1", 0, 1'b0);
   endtask
 
@@ -1267,7 +1506,8 @@ module zealand_cde_tb;
       "ratio": test_ratio();
       "trials": test_trials();
       "edges": test_edges();
-      "trials1024": test_trials1024();
+      "stale": test_stale();
+      "handshake": test_handshake();
       "stalls": test_stalls();
       "framing": test_framing();
       "control": test_control();

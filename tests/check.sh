@@ -47,6 +47,7 @@ step model python3 -m unittest discover -s model -p 'test_*.py'
 step schedule python3 -m model.schedule
 step function signoff run signoff/zealand_cde.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step store_bench bash tests/run_store_tb.sh
+step peak_bench bash tests/run_peak_tb.sh
 step xcheck scripts/xcheck
 
 place_finished() {

@@ -10,6 +10,21 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
+  // Power-up contents
+  // With +sram_random=SEED every word starts random. The seed is mixed with the
+  // instance name, so that no two macros hold the same words.
+  initial begin
+    int seed;
+    string name;
+    if ($value$plusargs("sram_random=%d", seed)) begin
+      name = $sformatf("%m");
+      for (int i = 0; i < name.len(); i++)
+        seed = seed * 31 + name[i];
+      for (int i = 0; i < 256; i++)
+        memory[i] = {$random(seed), $random(seed)};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)

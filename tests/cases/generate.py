@@ -45,8 +45,10 @@ def adversarial_block():
     return np.stack([re, im, re, im], axis=1)
 
 
-def write_case(name, blocks, config):
-    result = cde.search(blocks, config)
+def write_case(name, blocks, config, skipped=0):
+    # The beat file holds every block. The search starts at block `skipped`,
+    # for a run in which the core loses the blocks ahead of it.
+    result = cde.search(blocks[skipped:], config)
     assert result.counters.wraps() == 0, name
     trials = config.trial_count
 
@@ -114,7 +116,95 @@ def workload():
     raise RuntimeError("no seed gives a ratio window for the workload case")
 
 
+# Peak search unit cases
+# Each is a full score store of 1,024 words (I, S) with the search fields. The
+# words at t >= T hold large stale values that must take part in neither scan.
+
+def spread(rng, values):
+    """Words whose larger half is the given value, in I or S at random."""
+    words = []
+    for value in values:
+        other = int(rng.integers(0, value + 1))
+        words.append((value, other) if rng.integers(2) else (other, value))
+    return words
+
+
+def stale_tail(rng, words, trials):
+    for t in range(trials, len(words)):
+        words[t] = (int(rng.integers(1 << 31, 1 << 32)), int(rng.integers(1 << 31, 1 << 32)))
+    return words
+
+
+def peak_cases():
+    rng = np.random.default_rng(31)
+    cases = {}
+
+    # Guard 10 with 70, 80 and 100 at trials 90, 95 and 104 and at most 20
+    # elsewhere. A single scan would keep 20, and the ratio makes the test
+    # decide the other way with that runner-up.
+    values = [int(v) for v in rng.integers(0, 21, 1024)]
+    values[600] = 20
+    for t, value in ((90, 70), (95, 80), (104, 100)):
+        values[t] = value
+    cases["example"] = (spread(rng, values), 1024, 10, 0x200)
+
+    values = [int(v) for v in rng.integers(0, 1 << 24, 1024)]
+    values[200] = 1 << 26
+    values[7] = 1 << 25
+    cases["stale"] = (stale_tail(rng, spread(rng, values), 201), 201, 8, 0x180)
+
+    # Equal values in lanes 1 to 3 of one row, in a later row, and in I and S
+    values = [int(v) for v in rng.integers(0, 1 << 20, 1024)]
+    for t in (301, 302, 303, 517, 1023):
+        values[t] = 1 << 22
+    words = spread(rng, values)
+    words[517] = (1 << 22, 1 << 22)
+    cases["ties"] = (words, 1024, 8, 0x101)
+
+    values = [int(v) for v in rng.integers(0, 1 << 20, 1024)]
+    cases["trials1"] = (stale_tail(rng, spread(rng, values), 1), 1, 8, 0x180)
+    values[2] = 1 << 21
+    cases["trials3"] = (stale_tail(rng, spread(rng, values), 3), 3, 8, 0x180)
+
+    values = [int(v) for v in rng.integers(0, 1 << 20, 1024)]
+    values[50] = 1 << 21
+    cases["wide_guard"] = (stale_tail(rng, spread(rng, values), 100), 100, 500, 0x180)
+
+    # Guard windows cut by either end of the store, with a larger value just
+    # inside the window than the runner-up just outside it
+    values = [int(v) for v in rng.integers(0, 1000, 1024)]
+    for t, value in ((5, 5000), (13, 4900), (14, 4800), (1019, 4700)):
+        values[t] = value
+    cases["low_end"] = (spread(rng, values), 1024, 8, 0x300)
+
+    values = [int(v) for v in rng.integers(0, 1000, 1024)]
+    for t, value in ((1020, 5000), (1012, 4900), (1011, 4800), (3, 4700)):
+        values[t] = value
+    cases["high_end"] = (spread(rng, values), 1024, 8, 0x100)
+
+    values = [int(v) for v in rng.integers(0, 1 << 32, 1024, dtype=np.uint64)]
+    cases["random"] = (spread(rng, values), 1024, 0, 0x104)
+    cases["zeros"] = ([(0, 0)] * 1024, 1024, 8, 0x180)
+    return cases
+
+
+def peak_expect(words, trials, guard, ratio):
+    peak, peak_value, runner_value = cde.peak_and_runner(words[:trials], guard)
+    below = peak_value < cde.threshold(runner_value, ratio)
+    return [trials, guard, ratio, peak, peak_value, runner_value, int(below)]
+
+
+def write_peak_cases():
+    for name, (words, trials, guard, ratio) in peak_cases().items():
+        write_words(OUTPUT / f"peak_{name}_store.hex", [(s << 32) | i for i, s in words], 16)
+        expect = peak_expect(words, trials, guard, ratio)
+        write_words(OUTPUT / f"peak_{name}_expect.hex", expect, 8)
+        print(f"peak_{name:10s} T {trials:4d} guard {guard:3d} P {expect[3]:4d} "
+              f"Vp {expect[4]:10d} Vr {expect[5]:10d} below {expect[6]}")
+
+
 def main():
+    write_peak_cases()
     workload()
 
     write_case("single", signal_blocks(1, 23.6, 11),
@@ -157,9 +247,27 @@ def main():
     write_case("saturate", [zeros[0], loud[0], louder[0]],
                cde.SearchConfig(eta_start=-16, trial_count=3, block_count=3, max_blocks=3))
 
-    write_case("trials1024", signal_blocks(1, 137.3, 21),
-               cde.SearchConfig(eta_start=-512, trial_count=1024, block_count=1,
-                                max_blocks=1))
+    long = write_case("trials1024", signal_blocks(1, 137.3, 21),
+                      cde.SearchConfig(eta_start=-512, trial_count=1024, block_count=1,
+                                       max_blocks=1))
+
+    # Partly filled last row, run over random power-up contents, and 200
+    # trials right after the 1,024 above, whose peak lies beyond trial 200
+    write_case("stale201", signal_blocks(1, -71.4, 24),
+               cde.SearchConfig(eta_start=-150, trial_count=201, block_count=1, max_blocks=1))
+    short = write_case("stale200", signal_blocks(1, 51.3, 25),
+                       cde.SearchConfig(eta_start=-100, trial_count=200, block_count=1,
+                                        max_blocks=1))
+    left = np.maximum(long.first_scores[200:, 0], long.first_scores[200:, 1])
+    assert long.peak_trial >= 200 and int(left.max()) > short.runner_value
+
+    # The core loses block 0 to a reset, and the search takes block 1. The two
+    # blocks differ in eta, so an estimate from block 0 shows.
+    lost = signal_blocks(1, -3.3, 26)[0]
+    taken = signal_blocks(1, -1.6, 27)[0]
+    config = cde.SearchConfig(eta_start=-5, trial_count=4, block_count=1, max_blocks=1)
+    result = write_case("second_block", [lost, taken], config, skipped=1)
+    assert cde.search([lost], config).est_value != result.est_value
 
 
 if __name__ == "__main__":
