@@ -85,8 +85,11 @@ proc move_loads {from to} {
 # Clock gates
 # The RTL wrapper instantiates the smallest gate. Most registers sit behind a
 # gate, and ICGx1 took 130 ps to drive the root of a 650-register subtree, so
-# every gate is upsized before the tree is built.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+# every gate is upsized before the tree is built. The slowest gated branch,
+# hung straight at the root, sets the whole tree's insertion delay. ICGx8DC in
+# SLVT takes 32 ps at the slow corner into 30 fF with a 42 ps edge, against
+# 65 ps and 92 ps for ICGx4 in LVT, for 19 cells against the SLVT share.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -288,10 +291,17 @@ proc sink_arrival {sink} {
   return [mean_register_arrival [[$sink findITerm GCLK] getNet]]
 }
 
+# The peak search, the score store and the trial accumulators lie west, near
+# the corner buffer, and the slowest of their gates hung at the root set the
+# whole tree's target. Their drivers may also hang on the trunk itself, beside
+# the corner buffer, which saves the trunk, the root buffer and the way back.
 proc hang_sinks {clock root_net drivers round} {
   set nets [tree_below $root_net]
+  set heads [concat [list $root_net] [dict get $::taps $clock]]
+  foreach tap [dict get $::taps $clock] {
+    dict set nets $tap [arrival [$tap getFirstOutput]]
+  }
   set registers [mean_register_arrival $root_net]
-  set root_place [[[$root_net getFirstOutput] getInst] getLocation]
   set delays {}
   set target $registers
   dict for {sink driver} $drivers {
@@ -299,8 +309,15 @@ proc hang_sinks {clock root_net drivers round} {
     dict set delays $sink $delay
     if {![[$sink getMaster] isBlock]} {
       set reach [distance [$driver getLocation] [sink_place $sink]]
-      set at_root [expr {[dict get $nets $root_net] + $delay + 0.3 * ([distance $root_place [sink_place $sink]] - $reach)}]
-      set target [expr {max($target, $at_root)}]
+      set earliest ""
+      foreach head $heads {
+        set head_place [[[$head getFirstOutput] getInst] getLocation]
+        set at_head [expr {[dict get $nets $head] + $delay + 0.3 * ([distance $head_place [sink_place $sink]] - $reach)}]
+        if {$earliest eq "" || $at_head < $earliest} {
+          set earliest $at_head
+        }
+      }
+      set target [expr {max($target, $earliest)}]
     }
   }
   set worst 0.0
@@ -343,6 +360,7 @@ proc hang_sinks {clock root_net drivers round} {
   return [list [expr {$target - $registers}] $worst]
 }
 
+set taps [dict create clk [list $trunk_net] ring_clk {}]
 dict for {clock root_net} $domains {
   set feed [dict get $feeds $clock]
   set clock_drivers [dict get $drivers $clock]

@@ -64,6 +64,17 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# Second hold round
+# The first round's buffers move other nets' routes. On the seventh pass the
+# hold slack at the SRAM address and data pins went from +15 ps before the
+# incremental route to -9.2 ps after it, so hold is repaired once more on the
+# new routes.
+global_route -start_incremental
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_hold.rpt
+estimate_parasitics -global_routing
 check_placement
 
 # Antennas

@@ -49,13 +49,14 @@ if {[llength $unplanned]} {
 }
 
 # Synchronizers
-# The first stage of a synchronizer may feed nothing but its second stage, so
+# The first stage of a synchronizer, or of a reset synchronizer's retiming
+# pair, may feed nothing but its second stage, so
 # a chain passes from the first stage straight into the second, whose scan
 # input takes the first stage's output net.
 set second_of {}
 dict for {name clock} $domain_of {
-  if {[regexp {^(.*)\.stage1_reg$} $name -> prefix]} {
-    set second $prefix.stage2_reg
+  if {[regexp {^(.*)\.(stage|retime)1_reg$} $name -> prefix kind]} {
+    set second $prefix.${kind}2_reg
     if {![dict exists $domain_of $second] || [dict get $domain_of $second] ne $clock} {
       error "synchronizer $prefix has no second stage on $clock"
     }

@@ -27,3 +27,5 @@ pass5,ffd6a59,global_route,4.5,0.0,3.8,0,,7422.7
 pass5,ffd6a59,route,1.1,0.0,1.7,,0,7422.7
 pass6,c3c257f,global_route,3.7,0.0,3.8,0,,7448.2
 pass6,cc17264,route,3.8,0.0,1.0,,0,7448.2
+pass7,0216926,cts,0.9,0.0,9.6,,,7602.8
+pass7,0216926,global_route,4.7,0.0,-9.2,0,,7791.8
