@@ -80,7 +80,7 @@
       "+test=stale +sram_random=7",
       "+test=handshake"
     ],
-    "seconds": 24,
+    "seconds": 26,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

@@ -812,9 +812,12 @@ module zealand_cde_tb;
     run_case("fullscale", 0, 1'b0);
   endtask
 
+  // runner_above has its runner-up above the guard window at a trial that is a
+  // multiple of four, the first word of its score row.
   task automatic test_ratio();
     run_case("ratio_pass", 0, 1'b0);
     run_case("ratio_fail", 0, 1'b0);
+    run_case("runner_above", 0, 1'b0);
   endtask
 
   task automatic test_trials();
@@ -1156,11 +1159,14 @@ module zealand_cde_tb;
     run_case("trials3", 0, 1'b0);
 
     // Abort in the ring cycle after the start, while the request is still up. No
-    // second search may follow.
+    // second search may follow. Beat 0 carries a marker, so a beat taken before the
+    // abort sets the framing error, and with no later start it must stay set.
     load_case("trials1", ok);
     if (!ok)
       return;
     configure_case();
+    source.plan_clear();
+    source.plan_early_marker(0, 0);
     source.restart(0, 1'b1);
     ring.wait_cycles(2);
     ring.out_frames.delete();
@@ -1174,15 +1180,19 @@ module zealand_cde_tb;
       check_value("start before an abort, response", ring.out_frames[0][1:0], 1);
       check_value("abort right after the start, response", ring.out_frames[1][1:0], 2);
     end
-    wait_status(32'h1F, status_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0), 60, "aborted right after the start", status);
+    wait_status(32'h1B, status_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0), 60, "aborted right after the start", status);
     rises = est_rises;
     taken = source.transfers;
+    $display("%0d beats taken before the abort right after the start", taken);
+    check_value("STATUS.frame_error after an abort right after the start", status[FRAME_ERROR], taken > 0);
     #(search_limit(0) * period_ns / 2);
     if (est_rises != rises)
       fail("est_valid rose after an abort right after the start");
     if (source.transfers != taken)
       fail($sformatf("%0d beats taken after an abort right after the start", source.transfers - taken));
-    expect_register(REG_STATUS, status_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0), "STATUS long after an abort right after the start");
+    expect_register(REG_STATUS, status_word(1'b0, 1'b0, taken > 0, 1'b1, 1'b0, 1'b0),
+                    "STATUS long after an abort right after the start");
+    source.plan_clear();
 
     // Test mode: ring_rst_n acts without the synchronizer, so ring_out_valid falls
     // with the pin and the node takes a frame at the first edge after it rises.

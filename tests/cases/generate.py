@@ -220,6 +220,16 @@ def main():
                cde.SearchConfig(eta_start=15, trial_count=16, block_count=1, max_blocks=2,
                                 ratio=0x7FF))
 
+    # Runner-up above the guard window in lane 0 of its score row (t mod 4 = 0),
+    # clear of every other trial outside the window
+    config = cde.SearchConfig(eta_start=10, trial_count=16, block_count=1, max_blocks=1)
+    result = write_case("runner_above", signal_blocks(1, 12.14, 30), config)
+    values = np.maximum(result.first_scores[:, 0], result.first_scores[:, 1])
+    outside = [t for t in range(config.trial_count) if abs(t - result.peak_trial) > config.guard]
+    runner = [t for t in outside if values[t] == result.runner_value]
+    assert runner == [12] and runner[0] > result.peak_trial + config.guard
+    assert max(values[t] for t in outside if t % 4 != 0) < result.runner_value
+
     zeros = [np.zeros((cde.POINTS, 4), dtype=np.int64)] * 2
     write_case("zeros", zeros, cde.SearchConfig(eta_start=3, trial_count=4, block_count=1,
                                                 max_blocks=4))
