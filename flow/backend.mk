@@ -20,12 +20,13 @@ define run_stage
 	echo "$(3) $$(( $$(date +%s) - $$start )) s" | tee -a $(BUILD_DIR)/stage_times.txt
 endef
 
-.PHONY: stitch cts global_route route finish views
+.PHONY: stitch cts global_route route eco finish views
 
 stitch: $(BUILD_DIR)/stitch.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 views: $(foreach corner,slow typical fast,$(VIEW_DIR)/zealand_cde_$(corner).lib) \
   $(VIEW_DIR)/zealand_cde_func.sdc $(VIEW_DIR)/zealand_cde_shift.sdc
@@ -46,7 +47,12 @@ $(BUILD_DIR)/route.odb: $(call stamp,flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FIL
 	$(call run_stage,flow/route.tcl,$(ROUTE_THREADS),route)
 	grep -E "^(Detailed route|Run record)" $(BUILD_DIR)/route.log
 
-$(BUILD_DIR)/final.gds: $(call stamp,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP)) $(BUILD_DIR)/route.odb
+# Timing repair on the extracted routed database, with the repaired nets routed again
+$(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
+	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco)
+	grep -E "^(ECO|Run record)" $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.gds: $(call stamp,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP)) $(BUILD_DIR)/eco.odb
 	$(call run_stage,flow/finish.tcl,$(THREADS),finish)
 	klayout -b -r flow/layout_image.py -rd def=$(BUILD_DIR)/final.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd image=runs/final.png > $(BUILD_DIR)/final_image.log 2>&1 || { tail -n 20 $(BUILD_DIR)/final_image.log; exit 1; }

@@ -4,7 +4,7 @@ source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 set block [ord::get_db_block]
 

@@ -29,3 +29,6 @@ pass6,c3c257f,global_route,3.7,0.0,3.8,0,,7448.2
 pass6,cc17264,route,3.8,0.0,1.0,,0,7448.2
 pass7,0216926,cts,0.9,0.0,9.6,,,7602.8
 pass7,0216926,global_route,4.7,0.0,-9.2,0,,7791.8
+pass7,63283f3,global_route,4.7,0.0,13.3,0,,7808.2
+pass7,63283f3,route,-14.5,-28.6,-3.7,,0,7808.2
+pass7,9b3d202,eco,5.2,0.0,3.0,,0,7810.1
