@@ -49,8 +49,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
-# Both reset pins are asynchronous. Each asserts its synchronizer and gates its
-# domain's valid and ready outputs at once, so it gets a one-period bound and no hold check.
+# Both reset pins are asynchronous and reach only the clear and set pins of
+# their synchronizer's first two stages, which resolve the release. The pins
+# get a one-period bound on that wire and no removal check.
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -47,10 +47,11 @@ $(BUILD_DIR)/route.odb: $(call stamp,flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FIL
 	$(call run_stage,flow/route.tcl,$(ROUTE_THREADS),route)
 	grep -E "^(Detailed route|Run record)" $(BUILD_DIR)/route.log
 
-# Timing repair on the extracted routed database, with the repaired nets routed again
+# Timing repair on the extracted routed database in two rounds, with the repaired nets routed again
 $(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
-	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco)
-	grep -E "^(ECO|Run record)" $(BUILD_DIR)/eco.log
+	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco_1,ECO_ROUND=1)
+	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco,ECO_ROUND=2)
+	grep -h -E "^(ECO|Run record)" $(BUILD_DIR)/eco_1.log $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.gds: $(call stamp,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP)) $(BUILD_DIR)/eco.odb
 	$(call run_stage,flow/finish.tcl,$(THREADS),finish)

@@ -27,8 +27,13 @@ pass5,ffd6a59,global_route,4.5,0.0,3.8,0,,7422.7
 pass5,ffd6a59,route,1.1,0.0,1.7,,0,7422.7
 pass6,c3c257f,global_route,3.7,0.0,3.8,0,,7448.2
 pass6,cc17264,route,3.8,0.0,1.0,,0,7448.2
+pass7,0216926,place,11.9,0.0,-3.6,,,7223.2
+pass7,0216926,stitch,0.9,0.0,14.8,,,7252.8
 pass7,0216926,cts,0.9,0.0,9.6,,,7602.8
 pass7,0216926,global_route,4.7,0.0,-9.2,0,,7791.8
 pass7,63283f3,global_route,4.7,0.0,13.3,0,,7808.2
 pass7,63283f3,route,-14.5,-28.6,-3.7,,0,7808.2
-pass7,9b3d202,eco,5.2,0.0,3.0,,0,7810.1
+pass7,9b3d202,eco_v1,5.2,0.0,3.0,,0,7810.1
+pass7,0dd3c30,eco_v2,5.2,0.0,0.3,,0,7810.4
+pass7,0dd3c30,eco_1,5.2,0.0,-1.2,,0,7812.2
+pass7,0dd3c30,eco,5.2,0.0,5.0,,0,7812.3
