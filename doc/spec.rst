@@ -436,13 +436,20 @@ corner. Signals route on M1 to M7; M8 and M9 carry power only.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south-west corner. A trunk with a double-width,
-double-space rule, on M7 northward and M6 eastward, runs from the corner to
-the root at the crossbar centroid. An H-tree reaches the band, the pin
-channels and the two ends. Insertion delay is at most 350 ps and skew within
-80 ps over register and SRAM clock pins, with the SRAM pins balanced to the
-registers and no planned offset. ``ring_clk`` enters on the north edge beside
-the ring ports and has its own small tree.
+The clock enters at the south-west corner. A trunk on M7 northward and M6
+eastward, 160 nm wide with double spacing (the kit allows no 64 nm width on
+these layers), runs from a corner buffer to the root buffer at the centroid
+of the sixteen spectrum banks. The tree builder builds one tree under the
+root for the ungated registers and one under each clock gate. Every gate is
+an SLVT ``ICGx8DC`` with a driver buffer of its own, and every SRAM has a
+driver at the mouth of its pin channel. Each driver is hung on the register
+tree, or on the trunk beside the corner buffer, at the net that brings its
+sinks closest to a common target. The multiplier gate, with the deepest
+subtree (1,504 registers), hangs on the trunk, which saves it the root buffer
+and the levels above the leaves. Insertion delay is at most
+350 ps and skew within 80 ps over register and SRAM clock pins, with the SRAM
+pins balanced to the registers and no planned offset. ``ring_clk`` enters on
+the north edge beside the ring ports and has its own small tree.
 
 Power grid
 ~~~~~~~~~~

@@ -291,10 +291,11 @@ proc sink_arrival {sink} {
   return [mean_register_arrival [[$sink findITerm GCLK] getNet]]
 }
 
-# The peak search, the score store and the trial accumulators lie west, near
-# the corner buffer, and the slowest of their gates hung at the root set the
-# whole tree's target. Their drivers may also hang on the trunk itself, beside
-# the corner buffer, which saves the trunk, the root buffer and the way back.
+# The slowest gated branch hung at the root sets the whole tree's target. A
+# driver may also hang on the trunk itself, beside the corner buffer, which
+# saves the root buffer and the top of the register tree. On the seventh pass
+# the multiplier gate (1,504 registers) took the trunk, and the target fell
+# from 374 to 341 ps.
 proc hang_sinks {clock root_net drivers round} {
   set nets [tree_below $root_net]
   set heads [concat [list $root_net] [dict get $::taps $clock]]

@@ -18,11 +18,14 @@ Three flow changes came with it, each from what the sixth pass showed.
   registers, 178 ps off in the first round). Every gate is now an SLVT
   ``ICGx8DC``, which takes 32 ps at the slow corner into 30 fF against 65 ps
   for the LVT ``ICGx4``, with an edge of 42 ps instead of 92 ps.
-* Trunk taps. The west gates and SRAMs sit near the corner buffer, and a
-  branch from the root goes 130 um east along the trunk and back. A gate's or
-  SRAM's driver may now hang on the trunk beside the corner buffer when that
-  lands it closest to the target. The target fell from 374 to 341 ps at the
-  tree stage, and the slow-corner insertion estimate from 382 to 361 ps.
+* Trunk taps. A gate's or SRAM's driver may now hang on the trunk beside
+  the corner buffer when that lands it closest to the target, which saves the
+  root buffer and the top of the register tree. One driver took it, the
+  multiplier gate's (1,504 registers, the deepest subtree), with 130 um of
+  wire from the corner to the gate. The target fell from 374 to 341 ps at the
+  tree stage, and the slow-corner insertion estimate from 382 to 361 ps. The
+  west gates, at which the change was first aimed, stayed on the register
+  tree.
 * A second hold round at global route, and an ECO stage on the extracted
   routed database (``flow/eco.tcl``), described below.
 
@@ -35,7 +38,10 @@ cts                +0.9     0.0      +9.6                     7,603       314 s
 global_route (1)   +4.7     0.0      -9.2     0               7,792       1,030 s
 global_route (2)   +4.7     0.0      +13.3    0               7,808       1,342 s
 route              -14.5    -28.6    -3.7               0     7,808       1,721 s
-eco (1)            +5.2     0.0      +3.0               0     7,810       933 s
+eco_v1             +5.2     0.0      +3.0               0     7,810       933 s
+eco_v2             +5.2     0.0      +0.3               0     7,810
+eco_1              +5.2     0.0      -1.2               0     7,812
+eco                +5.2     0.0      +5.0               0     7,812
 =================  =======  =======  =======  ========  ====  ==========  =======
 
 Global route (1) is the stage as it was. Its hold repair met 15 ps of margin
@@ -53,13 +59,29 @@ hold once more on the new routes (126 endpoints, 226 buffers).
 After detailed routing and extraction, four multiplier registers missed setup
 by up to 14.5 ps, on paths whose launch and capture registers sit on leaves
 44 ps apart inside the multiplier gate's own subtree, and seven peak search
-registers missed hold by up to 3.7 ps. The ECO stage reads the route stage's
+registers missed hold by up to 3.7 ps. The ECO stage reads the stage before's
 SPEF at both corners, removes the decap and filler, locks every placed cell,
-repairs setup and hold with 3 ps margins, destroys the wires of every net on
-a new or resized cell, and routes them again. The first version resized four
-cells and added 24 hold buffers (56 nets routed again, 0 DRC, 15 minutes).
+repairs, destroys the wires of every net on a new or resized cell, routes
+them again and extracts. It went through four versions, each one a row
+above, all from the same routed database:
 
-Clock tree on the extracted parasitics of that database
+* ``eco_v1`` repaired setup and hold with 3 ps margins: four resized cells
+  and 24 hold buffers, 56 nets routed again. Its sign-off run failed on slew
+  and clock slew (``runs/signoff_pass7.rst``).
+* ``eco_v2`` added ``repair_design`` with 10% margins (three slew buffers),
+  and hold came out at +0.3 ps.
+* ``eco_1`` added the move of far clock sinks to a nearer leaf (three sinks)
+  and 5 ps margins. The slew buffer on the write-data net then left -1.2 ps
+  of hold at a data pin of spectrum bank 14 once routed.
+* ``eco`` is a second round on ``eco_1``'s own extracted routes, which added
+  two hold buffers and left +5.0 ps of hold and +5.2 ps of setup.
+
+The stage now runs the last two as its rounds 1 and 2, one session each. Row
+``eco_1`` was made by the one-round script of that moment, which does what
+round 1 does now, and round 2 ran on its database. Each round took about 16
+minutes on 8 threads, most of it in detailed routing.
+
+Clock tree on the extracted parasitics of the final database
 (``scripts/clock_tree``, one corner a session):
 
 =======  ============  =========  ===================================
@@ -67,17 +89,16 @@ corner   insertion ps  skew ps    latest and earliest sinks
 =======  ============  =========  ===================================
 slow     337.5         79.0       trial accumulator, score bank 1
 typical  279.6         75.9       spectrum bank 9, rescan selector
-fast     249.7         77.0       spectrum bank 9, peak search
+fast     249.7         76.8       spectrum bank 9, address generator
 =======  ============  =========  ===================================
 
 The insertion delay now meets 350 ps at every corner, 16 ps better than the
-sixth pass at the slow corner. The skew rose from 59 to 79 ps, 1 ps inside
-the 80 ps limit: the tree stage still ends with the score banks about 100 ps
-early against its target, because its branch model overstates the long
-branches to them, and that spread is what the skew now reads.
+sixth pass at the slow corner. The skew rose from 59 to 79 ps at the slow
+corner, 1 ps inside the 80 ps limit, and that margin is the thinnest of the
+pass. The tree stage still ends with the score banks about 100 ps early
+against its target, where its branch model expected about 20 ps: the model
+overstates the long branches to the west banks. At the slow corner score
+bank 1 is the earliest sink.
 
-The sign-off run of this database (``runs/signoff_pass7.rst``) failed on one
-pin only, the input of a buffer on a write-data net at 356 ps against the
-320 ps slew limit, which the route stage's own report had shown. The ECO
-stage now runs ``repair_design`` with 10% margins ahead of the timing
-repairs.
+The sign-off runs of ``eco_v1`` and of the final database are recorded in
+``runs/signoff_pass7.rst``.

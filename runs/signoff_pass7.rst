@@ -38,3 +38,52 @@ netlist.
   so the two modes read the file with the exceptions on different lines, and
   neither site matched in both. No constraint was changed for this; the next
   run reads one version of the file throughout.
+
+Final run
+---------
+
+``signoff run signoff/zealand_cde.toml -D build=build/pass7b -j 7 --record``
+on a copy of the final database (two ECO rounds, commit 4d02648) took 30
+minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 169 s
+   PASS  slack        39 of 39 items passed, 171 s
+   PASS  clocks       16 of 16 items passed, 500 s
+   PASS  exceptions   3 of 3 items passed, 500 s
+   PASS  drc          3 of 3 items passed, 1514 s
+   PASS  mutants      2 of 2 items passed, 1666 s
+   SIGNOFF PASS zealand_cde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+=====================================  ============  ============
+figure                                 first run     final run
+=====================================  ============  ============
+setup slack, func, SS (ps)             +5.2          +5.2
+hold slack, func, FF (ps)              +3.0          +5.0
+pins over the slew limit (SS)          1             0
+clock pins over 60 ps (TT)             1             0
+worst clock pin slew (ps)                            49.4
+clock skew (ps)                                      78.7
+port skew (ps)                                       21.0
+IR drop (%)                                          1.06
+power (mW)                                           146.9
+placed cells                                         57,317
+DRC violations                         0             0
+=====================================  ============  ============
+
+The project's own checks on the same database (``scripts/run_own_checks
+--all``) all pass:
+
+.. code-block:: text
+
+   xcheck      PASS 606 core cycles, 56 ring cycles, 221 beats, no unknown control output
+   slvt_share  PASS 8.3% SLVT (limit 32%) of 57317 standard cells
+   clock_tree  PASS insertion/skew ps: slow 337.5/79.0, typical 279.6/75.9, fast 249.7/76.8 (limits 350/80)
+   outline     PASS die aspect 2.0000, starting utilization 52.7%, floorplan check passed
+   scan_shift  PASS 8 chains, 5775 flops, flush and random patterns over 2398 cycles
+
+The design is signed off on this run. The clock skew is the thinnest margin:
+79.0 ps against 80 ps at the slow corner on the project's own check, 78.7 ps
+in the sign-off command's figure. Timing through the SRAMs rests on their
+typical-only view, so those slacks are estimates.
