@@ -104,9 +104,10 @@ from a report, a review or a failing test.
 
 ## Open items
 
-- The clock skew at the slow corner is 79.0 ps against the 80 ps limit. The
-  tree stage leaves the score banks early because its branch model
-  overstates the long branches to the west banks (`runs/pass7.rst`).
+- The clock skew meets its limit with 1 ps to spare at the slow corner
+  (79.0 ps against 80 ps). The tree stage leaves the score banks early,
+  because its branch model overstates the long branches to the west banks
+  (`runs/pass7.rst`).
 - The estimate's error grows to about one symbol at a roll-off of 0.1, and the
   default guard of 8 trials suits a roll-off of 0.15 and above
   (`doc/integration.rst`).
