@@ -94,3 +94,10 @@ max = 8191
 figure = "trial_issue_bound"
 value = "(bench_trial_cycles - 1) * bench_multipliers"
 max = 4095
+
+# Outline fixed at RTL freeze: a die of 292.14 x 146.07 um around a core of
+# 283.50 x 141.75 um, both 2:1, at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 42672
+max = 42674
