@@ -30,6 +30,12 @@ use two products that share one operand, so M is even. The planned and built
 value is M = 4. The phase lengths below are issue cycles, and they scale with
 M as shown.
 
+The address generators are written for M = 4 only: a group is four read
+addresses and two butterflies. Any other value stops elaboration with the
+message "NUM_MULT must be 4: the address generators are built for four
+multipliers only" (``tests/run_sizing_check.sh`` shows it at M = 2). Other
+sizes need new group orders for the FFT, the pair pass and the trials.
+
 =========  ==========================================  ========  ==================  =======
 phase      work                                        products  cycles              M = 4
 =========  ==========================================  ========  ==================  =======

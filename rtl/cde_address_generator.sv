@@ -30,6 +30,12 @@ module cde_address_generator import cde_pkg::*; (
 
   localparam int STAGES = 12;
 
+  // The group order below is written for four multipliers: a group is four
+  // read addresses and two butterflies. Any other count stops elaboration.
+  if (NUM_MULT != 4) begin : num_mult_check
+    $error("NUM_MULT must be 4: the address generators are built for four multipliers only");
+  end
+
   // FFT group base address x for stage s and local count c
   function automatic logic [11:0] group_base(input int s, input logic [9:0] c);
     int k;

@@ -27,3 +27,24 @@ that runs groups across stage boundaries would avoid the rounding, but its
 reads would need outputs of the same stage that are still in the pipeline.
 So M = 4 stays, and the address generators are built for it (a group is four
 addresses and two butterflies).
+
+Sizing rule at elaboration
+--------------------------
+
+The address generator now stops elaboration for any ``NUM_MULT`` other than
+4, with the message "NUM_MULT must be 4: the address generators are built
+for four multipliers only". ``tests/run_sizing_check.sh`` elaborates copies
+of the RTL with Yosys's ``read_slang`` at M = 4 and M = 2 and passes only if
+M = 4 elaborates and M = 2 stops with that message. Run on the RTL before
+the guard, it fails: M = 2 then stops on index errors in ``cde_engine.sv``
+(element 2 of a two-lane array), which do not name the cause.
+
+.. code-block:: text
+
+   sizing check: NUM_MULT = 4 elaborates
+   sizing check: NUM_MULT = 2 stops elaboration:
+   .../m2/cde_address_generator.sv:36:5: error: $error encountered: NUM_MULT must be 4: the address generators are built for four multipliers only
+
+The guard is an elaboration-time task in a generate block and adds no logic:
+the synthesized netlist of the clean rebuild is compared with the one before
+the guard in ``runs/pass8.rst``.

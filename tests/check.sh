@@ -1,5 +1,5 @@
 #!/bin/bash
-# Test command: model, bench, coverage and mutants, unit and four-state benches, flow to placement, early sign-off, floorplan check
+# Test command: model, bench, coverage and mutants, unit and four-state benches, sizing rule, flow to placement, early sign-off, floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,6 +49,7 @@ step function signoff run signoff/zealand_cde.toml --only lock,design,bench,cove
 step store_bench bash tests/run_store_tb.sh
 step peak_bench bash tests/run_peak_tb.sh
 step xcheck scripts/xcheck
+step sizing bash tests/run_sizing_check.sh
 
 place_finished() {
   wait "$place_job"
