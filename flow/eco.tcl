@@ -62,42 +62,25 @@ proc distance_um {a b} {
 global_route -start_incremental
 set rerouted {}
 
-if {$round == 1} {
-  # Clock sinks far from their leaf
-  # A register can end up far from the leaf buffer that the tree builder gave
-  # it. On the seventh pass one multiplier register sat 81 um from its leaf, and
-  # its clock pin's edge read 90 ps at the typical corner against the 60 ps
-  # limit. A sink more than 30 um from its leaf moves to the nearest leaf of the
-  # same tree, whose arrival the tree builder balanced with the first.
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> tree]} {
-      dict lappend leaves $tree $inst
+# Clock sinks far from their leaf
+# The tree stage clusters sinks within 40 um, so this count should be zero.
+# On the seventh pass, before that limit, one multiplier register sat 81 um
+# from its leaf and its clock edge read 90 ps at the typical corner.
+set far_sinks 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set far [distance_um [[$iterm getInst] getLocation] [$inst getLocation]]
+    if {$far > 30.0} {
+      incr far_sinks
+      puts [format "ECO round %d: clock sink %s %.1f um from its leaf %s" $round \
+        [[$iterm getInst] getName] $far [$inst getName]]
     }
   }
-  set moved_sinks 0
-  dict for {tree buffers} $leaves {
-    foreach buffer $buffers {
-      set net [[$buffer findITerm Y] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set place [[$iterm getInst] getLocation]
-        if {[distance_um $place [$buffer getLocation]] <= 30.0} continue
-        set nearest [lindex [lsort -real -index 0 [lmap other $buffers {
-          list [distance_um $place [$other getLocation]] $other
-        }]] 0 1]
-        if {$nearest eq $buffer} continue
-        set leaf_net [[$nearest findITerm Y] getNet]
-        $iterm disconnect
-        $iterm connect $leaf_net
-        dict set rerouted [$net getName] $net
-        dict set rerouted [$leaf_net getName] $leaf_net
-        incr moved_sinks
-      }
-    }
-  }
-  puts "ECO round $round: $moved_sinks clock sinks moved to a nearer leaf"
 }
+puts "ECO round $round: $far_sinks clock sinks more than 30 um from their leaf"
 
 # Slew comes first: on the seventh pass one write-data net from an SDFHx2
 # to the banks' buffers reached 356 ps against the 320 ps limit once routed.

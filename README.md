@@ -71,10 +71,10 @@ The test command, which CI runs:
 
 It runs the model's tests and the store schedule check, `signoff run
 signoff/zealand_cde.toml --only lock,design,bench,coverage,mutants`, the
-store and peak search unit benches, the four-state reset check, the flow
-through placement,
-`signoff run --early` on the placed database and the floorplan check (and the
-same check on a bad input, which must fail).
+store and peak search unit benches, the four-state reset check, the sizing
+check (the RTL elaborates at `NUM_MULT` = 4 and stops at 2), the flow through
+placement, `signoff run --early` on the placed database and the floorplan
+check (and the same check on a bad input, which must fail).
 
 The full build and sign-off, which takes hours:
 
