@@ -65,3 +65,42 @@ $(VIEW_DIR)/zealand_cde_%.lib: $(call stamp,flow/views.tcl flow/clock_report.tcl
 
 $(VIEW_DIR)/zealand_cde_%.sdc: $(call stamp,flow/views.tcl $(FLOW_SETUP) $(SDC_FILES)) $(BUILD_DIR)/final.gds
 	$(call run_stage,flow/views.tcl,$(THREADS),views_$*,VIEW=$*)
+
+# Committed text views and the read-back of the hand-off views
+
+RELEASE_DIR ?= views
+RELEASE_VIEWS := zealand_cde.lef $(foreach corner,slow typical fast,zealand_cde_$(corner).lib) \
+  zealand_cde_func.sdc zealand_cde_shift.sdc
+BAD_VIEWS := $(BUILD_DIR)/readback_bad
+
+.PHONY: release-views readback readback-bad
+
+# The netlist, the SPEF and the GDS stay in the build folder.
+release-views: views
+	mkdir -p $(RELEASE_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS)) $(RELEASE_DIR)/
+
+readback: views
+	scripts/readback $(VIEW_DIR) $(BUILD_DIR)/readback
+
+# The read-back on two damaged copies of the views: the slow Liberty without
+# smp_last, and the LEF with smp_valid moved to the west edge. Each must be
+# rejected by the check that sees the damage, and the target then fails.
+readback-bad: views
+	rm -rf $(BAD_VIEWS)
+	for copy in missing_port moved_pin; do \
+	  mkdir -p $(BAD_VIEWS)/$$copy; \
+	  for view in $(abspath $(VIEW_DIR))/*; do ln -s $$view $(BAD_VIEWS)/$$copy/; done; \
+	done
+	rm $(BAD_VIEWS)/missing_port/zealand_cde_slow.lib $(BAD_VIEWS)/moved_pin/zealand_cde.lef
+	sed '/^    pin("smp_last") {/,/^    }/d' $(VIEW_DIR)/zealand_cde_slow.lib > $(BAD_VIEWS)/missing_port/zealand_cde_slow.lib
+	sed -E '/^  PIN smp_valid$$/,/^  END smp_valid$$/s/RECT +[0-9.]+ +([0-9.]+) +[0-9.]+ +([0-9.]+)/RECT  0 \1 0.084 \2/' \
+	  $(VIEW_DIR)/zealand_cde.lef > $(BAD_VIEWS)/moved_pin/zealand_cde.lef
+	rejected=0; \
+	for case in missing_port:ports_slow moved_pin:pin_edges; do \
+	  copy=$${case%%:*}; \
+	  scripts/readback $(BAD_VIEWS)/$$copy $(BAD_VIEWS)/$$copy.run | tee $(BAD_VIEWS)/$$copy.txt; \
+	  tail -n 1 $(BAD_VIEWS)/$$copy.txt | grep -q "^readback FAIL .*$${case#*:}" && rejected=$$((rejected + 1)); \
+	done; \
+	echo "readback rejected $$rejected of 2 damaged views for the damage done"; \
+	[ $$rejected -ne 2 ]
