@@ -189,7 +189,10 @@ proc sink_place {sink} {
 # The tree builder gets one tree under each root and one under each gate. Each
 # gate and each SRAM gets a driver buffer of its own, and the drivers wait on a
 # net that the tree builder leaves alone until they are hung on the register
-# tree.
+# tree. An SRAM's driver stays at its channel and takes its edge from a tap
+# buffer that is hung like a gate's driver. On the seventh pass the long wires
+# from tree nets straight to the SRAM drivers loaded those nets, slowed every
+# register below them and gave the drivers edges of up to 200 ps.
 set domains [dict create clk $root_net ring_clk $ring_root_net]
 set feeds {}
 set drivers {}
@@ -207,6 +210,13 @@ dict for {clock net} $domains {
     $iterm disconnect
     $iterm connect $sink_net
     [$driver findITerm Y] connect $sink_net
+    if {[[$sink getMaster] isBlock]} {
+      set tap [place_new $buffer_master clock_tap_[$sink getId] {*}[sink_place $sink]]
+      set branch_net [new_clock_net clock_branch_[$sink getId]]
+      [$tap findITerm Y] connect $branch_net
+      [$driver findITerm A] connect $branch_net
+      set driver $tap
+    }
     [$driver findITerm A] connect $waiting
     dict set drivers $clock $sink $driver
   }
@@ -218,8 +228,14 @@ foreach gate $gates {
 }
 detailed_placement
 estimate_parasitics -placement
+# Sinks are clustered 20 at most within 40 um. Left to choose, the tree
+# builder took diameters of 50 um and clusters by buffer load, and one
+# register sat 81 um from its leaf buffer. Each level now splits the sinks
+# where they lie. With the default balance ratio, leaves at the west end of
+# the peak search hung on a buffer 130 um east of them, with 120 ps edges.
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $tree_buffer -root_buf $tree_buffer \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
+  -clustering_unbalance_ratio 1.0 -apply_ndr none -dont_use_dummy_load
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -244,7 +260,8 @@ proc tree_below {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-          ![string match clock_driver_* [$inst getName]] && ![string match *_feed [$inst getName]]} {
+          ![string match clock_driver_* [$inst getName]] && ![string match clock_tap_* [$inst getName]] &&
+          ![string match *_feed [$inst getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
@@ -266,24 +283,66 @@ proc mean_register_arrival {net} {
   return [expr {$sum / $count}]
 }
 
-# Gates and SRAMs on the register tree
-# A gated register is clocked through the gate's driver, the gate and the
-# gate's own tree, an SRAM through its driver alone. That delay is measured,
-# and each driver goes to the tree net that lands its sink closest to a common
-# target: the later of the ungated registers' mean and the slowest gate hung
-# at the root. A gate's driver moves next to the net's driver and takes the
-# wire to the gate, counted at 0.3 ps/um. An SRAM's driver stays at its
-# channel and the net's branch to it is counted at 0.0016 ps/um2 (M5
-# resistance and capacitance) and 0.05 ps/um. Each round measures again, a
-# sink within 8 ps of the target stays, and the rounds stop when all do.
-proc branch_delay {distance} {
-  return [expr {0.0016 * $distance * $distance + 0.05 * $distance}]
-}
-
 proc distance {a b} {
   return [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
 }
 
+# Registers on upper tree nets
+# The tree builder leaves a few registers on nets that also drive buffers,
+# where they are clocked a whole level early (262 ps against a mean of 306 ps
+# in the peak search's tree on a trial of this stage). Each goes to the
+# nearest leaf of its own tree.
+set tree_roots [list $root_net $ring_root_net]
+foreach gate $gates {
+  lappend tree_roots [[$gate findITerm GCLK] getNet]
+}
+set early_registers 0
+foreach tree_root $tree_roots {
+  set leaves {}
+  set mixed {}
+  foreach net [dict keys [tree_below $tree_root]] {
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clock_driver_* [$inst getName]] ||
+          [string match clock_tap_* [$inst getName]]} continue
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers} {
+      lappend leaves $net
+    } elseif {[llength $registers]} {
+      lappend mixed {*}$registers
+    }
+  }
+  if {![llength $leaves]} continue
+  foreach iterm $mixed {
+    set place [[$iterm getInst] getLocation]
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
+      list [distance $place [[[$leaf getFirstOutput] getInst] getLocation]] $leaf
+    }]] 0 1]
+    $iterm disconnect
+    $iterm connect $nearest
+    incr early_registers
+  }
+}
+estimate_parasitics -placement
+puts "Clock tree registers moved from upper nets to a leaf: $early_registers"
+
+# Gates and SRAMs on the register tree
+# A gated register is clocked through the gate's driver, the gate and the
+# gate's own tree, an SRAM through its tap and its driver. That delay is
+# measured in every round, and each gate's driver or SRAM's tap goes to the
+# tree net that lands its sink closest to a common target: the later of the
+# ungated registers' mean and the slowest branch hung at the root. The driver
+# or tap moves next to the net's driver, so the net itself only gains one
+# buffer input, and takes the wire to the gate or to the SRAM's driver,
+# counted at 0.3 ps/um. A sink within 8 ps of the target stays, and the
+# rounds stop when all do.
 proc sink_arrival {sink} {
   if {[[$sink getMaster] isBlock]} {
     return [arrival [$sink findITerm clk]]
@@ -308,18 +367,16 @@ proc hang_sinks {clock root_net drivers round} {
   dict for {sink driver} $drivers {
     set delay [expr {[sink_arrival $sink] - [arrival [$driver findITerm A]]}]
     dict set delays $sink $delay
-    if {![[$sink getMaster] isBlock]} {
-      set reach [distance [$driver getLocation] [sink_place $sink]]
-      set earliest ""
-      foreach head $heads {
-        set head_place [[[$head getFirstOutput] getInst] getLocation]
-        set at_head [expr {[dict get $nets $head] + $delay + 0.3 * ([distance $head_place [sink_place $sink]] - $reach)}]
-        if {$earliest eq "" || $at_head < $earliest} {
-          set earliest $at_head
-        }
+    set reach [distance [$driver getLocation] [sink_place $sink]]
+    set earliest ""
+    foreach head $heads {
+      set head_place [[[$head getFirstOutput] getInst] getLocation]
+      set at_head [expr {[dict get $nets $head] + $delay + 0.3 * ([distance $head_place [sink_place $sink]] - $reach)}]
+      if {$earliest eq "" || $at_head < $earliest} {
+        set earliest $at_head
       }
-      set target [expr {max($target, $earliest)}]
     }
+    set target [expr {max($target, $earliest)}]
   }
   set worst 0.0
   dict for {sink delay} $delays {
@@ -328,18 +385,12 @@ proc hang_sinks {clock root_net drivers round} {
     set now [expr {[arrival $input] + $delay - $target}]
     set worst [expr {max($worst, abs($now))}]
     if {$round > 1 && abs($now) <= 8.0} continue
-    set sram [[$sink getMaster] isBlock]
     set reach [distance [$driver getLocation] [sink_place $sink]]
     set best ""
     dict for {net time} $nets {
       set place [[[$net getFirstOutput] getInst] getLocation]
-      if {$sram} {
-        set span [distance $place [$driver getLocation]]
-        set off [expr {$time + [branch_delay $span] + $delay - $target}]
-      } else {
-        set span [distance $place [sink_place $sink]]
-        set off [expr {$time + $delay + 0.3 * ($span - $reach) - $target}]
-      }
+      set span [distance $place [sink_place $sink]]
+      set off [expr {$time + $delay + 0.3 * ($span - $reach) - $target}]
       set cost [expr {abs($off) + 0.05 * $span}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -352,9 +403,7 @@ proc hang_sinks {clock root_net drivers round} {
       [$sink getName] $now [$best getName] $best_off]
     $input disconnect
     $input connect $best
-    if {!$sram} {
-      $driver setLocation {*}$best_place
-    }
+    $driver setLocation {*}$best_place
   }
   puts [format "Clock sinks %s, round %d: registers at %.1f ps, target %.1f ps, gates and SRAMs up to %.1f ps off" \
     $clock $round $registers $target $worst]
@@ -387,7 +436,7 @@ dict for {clock root_net} $domains {
       set tops [lmap iterm [$root_net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
-            [string match clock_driver_* [$inst getName]]} continue
+            [string match clock_driver_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} continue
         set inst
       }]
       set net $root_net
