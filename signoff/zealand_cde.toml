@@ -73,3 +73,16 @@ name = "ready_without_reset"
 patch = "tests/faults/xcheck_ready_without_reset.patch"
 command = "scripts/xcheck"
 says = "unknown smp_ready"
+
+# Hand-off views committed by make release-views, compared with a fresh make views
+[[rebuilt]]
+committed = "views/zealand_cde.lef"
+built = "$build/views/zealand_cde.lef"
+
+[[rebuilt]]
+committed = "views/zealand_cde_*.lib"
+built = "$build/views/zealand_cde_*.lib"
+
+[[rebuilt]]
+committed = "views/zealand_cde_*.sdc"
+built = "$build/views/zealand_cde_*.sdc"
