@@ -330,8 +330,101 @@ foreach tree_root $tree_roots {
     incr early_registers
   }
 }
-estimate_parasitics -placement
 puts "Clock tree registers moved from upper nets to a leaf: $early_registers"
+
+# Far sinks and leaf places
+# The tree builder does not hold every cluster to its diameter: on the eighth
+# pass one peak search leaf served registers over 83 um in x, and two of them,
+# 65 um from the leaf, had 68 ps clock edges at the typical corner against the
+# 60 ps limit. A sink more than 25 um from its leaf goes to the nearest leaf of
+# its own tree, sinks that still have none within 25 um get a leaf of their
+# own, and each leaf then moves to the centre of its sinks.
+set far_sinks 0
+set stray_leaves 0
+foreach tree_root $tree_roots {
+  set leaves {}
+  foreach net [dict keys [tree_below $tree_root]] {
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+          ![string match clock_driver_* [[$iterm getInst] getName]] &&
+          ![string match clock_tap_* [[$iterm getInst] getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      lappend leaves $net
+    }
+  }
+  foreach leaf $leaves {
+    set leaf_place [[[$leaf getFirstOutput] getInst] getLocation]
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set place [[$iterm getInst] getLocation]
+      if {[distance $place $leaf_place] <= 25.0} continue
+      set nearest [lindex [lsort -real -index 0 [lmap other $leaves {
+        list [distance $place [[[$other getFirstOutput] getInst] getLocation]] $other
+      }]] 0 1]
+      if {$nearest eq $leaf} continue
+      $iterm disconnect
+      $iterm connect $nearest
+      incr far_sinks
+    }
+  }
+  # One new leaf for each group within 25 um, fed from the old leaf's input net
+  set strays {}
+  foreach leaf $leaves {
+    set leaf_place [[[$leaf getFirstOutput] getInst] getLocation]
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [distance [[$iterm getInst] getLocation] $leaf_place] > 25.0} {
+        lappend strays [list $iterm $leaf]
+      }
+    }
+  }
+  while {[llength $strays]} {
+    lassign [lindex $strays 0] first old_leaf
+    set first_place [[$first getInst] getLocation]
+    set group {}
+    set rest {}
+    foreach stray $strays {
+      if {[lindex $stray 1] eq $old_leaf && [distance [[[lindex $stray 0] getInst] getLocation] $first_place] <= 25.0} {
+        lappend group [lindex $stray 0]
+      } else {
+        lappend rest $stray
+      }
+    }
+    set strays $rest
+    incr stray_leaves
+    set feed [[[[$old_leaf getFirstOutput] getInst] findITerm A] getNet]
+    set buffer [place_new $buffer_master clock_stray_leaf_$stray_leaves {*}[[$first getInst] getLocation]]
+    set stray_net [new_clock_net clock_stray_$stray_leaves]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $stray_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $stray_net
+    }
+    lappend leaves $stray_net
+  }
+  foreach leaf $leaves {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+      incr count
+    }
+    if {$count} {
+      [[$leaf getFirstOutput] getInst] setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Clock tree sinks moved to a nearer leaf: $far_sinks, leaves added for the rest: $stray_leaves"
 
 # Gates and SRAMs on the register tree
 # A gated register is clocked through the gate's driver, the gate and the

@@ -63,12 +63,13 @@ global_route -start_incremental
 set rerouted {}
 
 # Clock sinks far from their leaf
-# The tree stage clusters sinks within 40 um, so this count should be zero.
+# The tree stage moves sinks more than 25 um from their leaf, so this count
+# should be zero.
 # On the seventh pass, before that limit, one multiplier register sat 81 um
 # from its leaf and its clock edge read 90 ps at the typical corner.
 set far_sinks 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clock_stray_leaf_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
