@@ -265,6 +265,9 @@ module zealand_cde_tb;
         core_in_reset = 1'b1;
         core_judged = 1'b1;
         core_fall_edges = -1;
+        // At power-up the bench counts reset edges from the first edge, so the
+        // count restarts here, where the core has entered reset.
+        core_reset_edges = 0;
       end
     end
     if (rst_n && core_rise_edges >= 0) begin
