@@ -37,3 +37,9 @@ pass7,9b3d202,eco_v1,5.2,0.0,3.0,,0,7810.1
 pass7,0dd3c30,eco_v2,5.2,0.0,0.3,,0,7810.4
 pass7,0dd3c30,eco_1,5.2,0.0,-1.2,,0,7812.2
 pass7,0dd3c30,eco,5.2,0.0,5.0,,0,7812.3
+pass8,5fc6906,stitch,0.9,0.0,14.8,,,7252.8
+pass8,5fc6906,cts,0.3,0.0,8.6,,,7535.0
+pass8,5fc6906,global_route,4.4,0.0,15.0,0,,7657.3
+pass8,5fc6906,route,14.3,0.0,0.0,,0,7657.3
+pass8,5fc6906,eco_1,14.3,0.0,3.6,,0,7658.6
+pass8,5fc6906,eco,14.3,0.0,5.1,,0,7658.6

@@ -13,38 +13,44 @@ ASAP7 at 1.06 GHz: about 50,000 cells and twenty `fakeram_256x64` macros
 
 ![Layout](runs/final.png)
 
-**Status: signed off.** The sign-off command gives SIGNOFF PASS on the
-seventh layout pass (29 checks passed, 5 not applicable), and the project's
-own checks (four-state run, SLVT share, clock tree, outline and pins, scan
-shift) pass on the same database.
+**Status: not signed off.** The eighth layout pass is one clean rebuild of
+commit 5fc6906 (a fresh clone, an empty build folder, `make signoff
+THREADS=8`). The sign-off command's recorded run on it gives SIGNOFF OPEN:
+29 checks pass, 4 are not applicable, and `clocks` is open, and the one check that fails, `clocks`, fails on two peak search
+register clock pins whose edges read 68.3 ps at the typical corner against
+60 ps, both listed in `signoff/pending`. The project's own checks pass on the
+same database. The tree stage has since been changed to correct the clusters
+that left those two registers 65 um from their leaf (commit af0009f), and
+that change has run through the tree stage only.
 
 ## Targets and results
 
-Figures are from the seventh layout pass (commit 4d02648, RTL at 9c0e171):
-the sign-off command's run on it (`runs/signoff.csv`,
-`runs/signoff_pass7.rst`) and the project's own checks on the same database,
-unless a row names another run.
+Figures are from the eighth layout pass (flow and RTL at commit 5fc6906): the
+sign-off command's recorded run on its database (`runs/signoff.csv`,
+`runs/signoff_pass8.rst`, bench and constraints of commit 2fb5534) and the
+project's own checks on the same database, unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | setup slack +5.2 ps (SS), hold +5.0 ps (FF) | sign-off |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | setup slack +14.3 ps (SS), hold +0.5 ps (FF, at an input, `smp_data[119]`) | sign-off |
 | uncertainty | setup 30 ps, hold 8 ps, at SS and FF | in both SDCs; the `sdc` check passes | sign-off |
 | ring clock | 100 MHz, asynchronous | `crossings` and `constrained` pass | sign-off |
-| modes | func and shift at 100 MHz, eight chains | shift setup slack +641 ps, hold +5.0 ps; 7 chains of 777 to 778 flops on `clk`, 1 of 335 on `ring_clk` | sign-off; `scripts/scan_shift` |
-| port budgets | 425 ps on `smp_*`, 375 ps on `est_*`, 5.0 ns on the ring | met at every corner; port skew 21.0 ps | sign-off |
-| SLVT share | at most 32% of cells | 8.3% (4,771 of 57,317) | `scripts/slvt_share` |
-| clock insertion | at most 350 ps | 337.5 ps (SS), 279.6 ps (TT), 249.7 ps (FF) | `scripts/clock_tree` |
-| clock skew | within 80 ps | 79.0 ps (SS), 75.9 ps (TT), 76.8 ps (FF) | `scripts/clock_tree` |
-| outline | 2:1 at 52% starting utilization | core 283.50 x 141.75 um, die 292.14 x 146.07 um; 52.2% at the freeze, 52.7% with the current RTL | `scripts/outline` |
-| edges | `smp_` east; `est_`, ring, scan north; clock south-west | floorplan check passes | `scripts/outline` |
+| modes | func and shift at 100 MHz, eight chains | shift setup slack +639 ps, hold +0.5 ps; 7 chains of 777 to 778 flops on `clk`, 1 of 335 on `ring_clk` | sign-off; `scripts/scan_shift` |
+| port budgets | 425 ps on `smp_*`, 375 ps on `est_*`, 5.0 ns on the ring | met at every corner; port skew 9.5 ps | sign-off |
+| SLVT share | at most 32% of cells | 8.0% (4,468 of 55,754) | `scripts/slvt_share` |
+| clock insertion | at most 350 ps | 303.2 ps (SS), 242.9 ps (TT), 211.5 ps (FF) | `scripts/clock_tree` |
+| clock skew | within 80 ps | 54.3 ps (SS), 45.1 ps (TT), 42.8 ps (FF) | `scripts/clock_tree` |
+| clock pin slew | at most 60 ps | **68.3 ps at two pins (TT), open** | sign-off |
+| outline | 2:1 at 52% starting utilization, die fixed at RTL freeze | core 283.50 x 141.75 um, die 292.14 x 146.07 um (42,673 um2, the goal); 52.7% at the start of placement | `scripts/outline`, sign-off `goals` |
+| edges | `smp_` east; `est_`, ring, scan north; clock south-west | floorplan check passes; the read-back finds every LEF pin on its edge | `scripts/outline`, `make readback` |
 | layers | signals M1 to M7, M8 and M9 power | `routing` passes with top layer M7 | sign-off |
-| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.06% | sign-off |
+| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.39 (VSS), 1.21 (VDD)% | sign-off |
 | DRC, LVS | clean | 0 DRC violations beyond the stock blocks' markers; LVS passes | sign-off |
 | phase lengths | 1,024 / 12,288 / 2,048 / 1,024 cycles at M = 4 | 1,024 / 12,288 / 2,048 / 1,024 | bench `test=workload` in sign-off |
 | bank read | three cycles, issue to lane register | three cycles | `tests/run_store_tb.sh` |
-| size | about 50,000 cells | 51,114 synthesized, 57,317 placed | sign-off |
-| function | bench, coverage, mutants | 12 runs pass; 99.7% lines, 98.9% branches; mutants 90% (27 of 30) and 95% in control logic | sign-off |
-| power | (no target) | 146.9 mW on the workload, 120.8 mW of it the macros | sign-off |
+| size | about 50,000 cells | 51,114 synthesized and 20 macros, 55,754 placed at the end | sign-off, `scripts/slvt_share` |
+| function | bench, coverage, mutants | 12 runs pass on the RTL and on both netlists; 99.7% lines, 98.9% branches; mutants 90% (27 of 30) and 95% in control logic | sign-off |
+| power | (no target) | 145.3 mW on the workload, 120.8 mW of it the macros | sign-off |
 
 Timing through the SRAMs rests on their typical-only view with a 10% derate,
 so those paths' slacks are estimates.
@@ -55,8 +61,10 @@ so those paths' slacks are estimates.
 - `doc/interface.rst`: ports, ring registers, handshakes and resets.
 - `doc/memory_map.rst`: the rebanked memory map with the measured cycle counts.
 - `doc/design_review.rst`: the plan review and what covers each finding.
-- `doc/integration.rst`: notes for chip integration.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something.
+- `doc/integration.rst`: notes for chip integration, with the hand-off views.
+- `doc/release.rst`: the release notes of 1.0, which is not yet made (see Open items).
+- `runs/`: the run table (`runs.csv`) and a record of each run that decided something; `runs/pass8.rst` and `runs/signoff_pass8.rst` for the current figures.
+- `views/`: the hand-off text views of the eighth pass (LEF, Liberty at SS, TT and FF, SDC per mode), written by `make release-views` and compared with a fresh build by the sign-off command's `rebuilt` check.
 
 ## Building and testing
 
@@ -86,7 +94,17 @@ database, finishing and the hand-off views (GDS, LEF,
 Liberty per corner, netlist, SPEF, SDC per mode), then the sign-off command
 and the project's own checks (`scripts/run_own_checks`). Stages are single
 make targets (`make synth`, `place`, `cts`, `route`, `eco`, `finish`, `views`), each
-restarting from the previous stage's database in `build/zealand_cde`.
+restarting from the previous stage's database in `build/zealand_cde`. A stage
+runs again when the content of its inputs changes, not their dates, and the
+same inputs at the same thread count give the same database.
+
+After the build, `make release-views` copies the small text views into
+`views/`, and `make readback` reads the block back as chip integration will:
+a small top instantiates it from its LEF and Liberty with the SDC's budgets,
+OpenSTA times the ports at SS, TT and FF against the flat run, and every LEF
+pin is checked against its edge and layer (`make readback-bad` shows it
+failing on a Liberty with a port missing and on a LEF pin moved to the wrong
+edge).
 
 One level only: flat timing across a hierarchy does not apply.
 
@@ -99,19 +117,41 @@ that netlist's 49,187 cells and twenty macros at 52% starting utilization
 9c0e171: each reset synchronizer has two plain flip-flops behind it, so that
 the reset reaches the logic and the port gating only on a clock edge
 (finding 18 of `doc/design_review.rst`). The outline stayed as it was, and
-the starting utilization now reads 52.7%. Later RTL changes need a reason
-from a report, a review or a failing test.
+the starting utilization now reads 52.7%. Since commit 006c912 elaboration
+stops for a `NUM_MULT` other than 4. That adds no logic: the synthesized
+netlist is byte-identical to the one before it (`runs/pass8.rst`). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The clock skew meets its limit with 1 ps to spare at the slow corner
-  (79.0 ps against 80 ps). The tree stage leaves the score banks early,
-  because its branch model overstates the long branches to the west banks
-  (`runs/pass7.rst`).
-- The estimate's error grows to about one symbol at a roll-off of 0.1, and the
-  default guard of 8 trials suits a roll-off of 0.15 and above
-  (`doc/integration.rst`).
-- The address generators are built for four multipliers only
-  (`runs/sizing.rst`).
+- Clock pin slew: two peak search registers (`row_value[9]`, `row_value[4]`)
+  sit 65 um from their leaf buffer, and their clock edges read 68.3 ps at the
+  typical corner against 60 ps. The tree builder does not hold every cluster
+  to its 40 um diameter, and the ECO stage only counts such sinks (25 over
+  30 um on this run). The tree stage now moves them to a nearer or a new leaf
+  (commit af0009f), which has run through the tree stage only
+  (`runs/pass8.rst`). Both items are in `signoff/pending`.
+- Hold at the fast corner has 0.5 ps of margin in the sign-off command's
+  timing, on the input path from `smp_data[119]`, where the flow's own
+  timing read +5.1 ps after its ECO (`runs/signoff_pass8.rst`).
+- Release 1.0 is not made: its release run needs nothing open. The hand-off
+  views, the read-back and the release notes are in place (`doc/release.rst`).
+- Five of the 38 clock branches end 22 to 35 ps late against the mean of the
+  registers after extraction, where about 20 ps was the aim; the skew still
+  has 25.7 ps of margin at the slow corner (`runs/pass8.rst`).
+- The Liberty views carry one clock-to-output arc per output, the latest
+  path, so they read output hold up to 48 ps better than the flat run; hold at
+  the block's outputs must be taken from the netlist and SPEF
+  (`doc/integration.rst`). The final netlist (6.9 MB) is built by `make
+  views` and not committed.
+- The estimate's error grows as the roll-off falls: at 0.1 it reaches 0.98
+  symbol with the transmit filter alone and 1.9 symbols with a matched receive
+  filter, and the default guard of 8 trials suits a roll-off of 0.15 and above
+  (`runs/accuracy.rst`, `doc/integration.rst`).
+- The address generators are built for four multipliers only, and
+  elaboration stops for any other `NUM_MULT` (`runs/sizing.rst`).
 - Four mutants survive the bench with no effect at the ports
   (`runs/mutants.rst`).
+- The static IR drop is computed with 3 mW per SRAM, as the specification
+  takes it; the workload draws about 6.0 mW per macro, and the drop at
+  that power has not been computed.
