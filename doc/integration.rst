@@ -1,91 +1,289 @@
 Integration notes
 =================
 
-These notes are for placing the two copies of ``zealand_cde`` on the chip,
-one per receive channel. The copies are identical. The ring needs no strap
-pins, because each node is addressed by the hop count of the frame, so the
-controller reaches the first copy with ``hop = 0`` and the second, behind it
-on the ring, with ``hop = 1``.
+The chip carries two identical copies of ``zealand_cde``, one for each receive
+channel. Each copy is a flat hard block with a die of 292.14 x 146.07 um
+around a core of 283.50 x 141.75 um. The sample stream enters on the east
+edge. The estimate, the register ring with its clock and reset, the scan ports
+and ``test_mode`` are on the north edge, and ``clk`` and ``rst_n`` enter on
+the south edge at the south-west corner, where the chip's clock spine ends.
+Signal pins are on M4 to M7 and the supply pins on M9. The exact pin positions
+are in the LEF abstract.
 
-Hand-off views
---------------
+The measured figures in these notes come from the eighth layout pass, a clean
+rebuild of commit 5fc6906 (``runs/pass8.rst``).
 
-``make views`` writes them into ``build/zealand_cde/views``, beside the
-routed layout ``build/zealand_cde/final.gds``:
+Clock
+-----
 
-===============================  ==================================================
-view                             use
-===============================  ==================================================
-``zealand_cde.lef``              abstract for the chip's floorplan and router
-``zealand_cde_slow.lib``         timing at SS, 0.63 V, 100 C
-``zealand_cde_typical.lib``      timing at TT
-``zealand_cde_fast.lib``         timing at FF, for hold
-``zealand_cde.v``                the final netlist
-``zealand_cde_*.spef``           parasitics per corner
-``zealand_cde_func.sdc``         constraints of the functional mode
-``zealand_cde_shift.sdc``        constraints of the scan shift mode
-===============================  ==================================================
+``clk`` is a pin on M7 about 5 um east of the south-west corner, so the
+chip's spine reaches it from the south. ``rst_n`` sits 2 um further east on
+M5. The block was timed with a ``BUFx2_ASAP7_75t_L`` driving every input,
+``clk`` included, so the chip's last spine buffer must give the pin an edge at
+least as sharp as that buffer would.
 
-Each Liberty view is written in a session with one corner loaded, from an SDC
-without a driving cell, because a session with several corners gives every
-view the slow clock-to-output and hides hold at the chip level. The macros
-have a typical-only timing view, so every figure that rests on their timing
-is an estimate, and the views carry a 10% derate on them.
+A rising edge at the pin reaches the block's register and SRAM clock pins
+after the latencies below. They were measured on the extracted parasitics of
+the final database, one corner at a time, without the derates of the
+constraints. Insertion is the latest latency and skew the latest minus the
+earliest.
 
-Clocks and resets
------------------
+=======================  ==================  ==================  ==================
+figure                   SS                  TT                  FF
+=======================  ==================  ==================  ==================
+insertion delay          303.2 ps            242.9 ps            211.5 ps
+earliest sink            248.9 ps            197.8 ps            168.7 ps
+skew                     54.3 ps             45.1 ps             42.8 ps
+=======================  ==================  ==================  ==================
 
-``clk`` must come from the chip's clock spine at the south-west corner of the
-block. The block's own insertion delay and skew are given with the sign-off
-run in ``runs/``. ``ring_clk`` enters on the north edge and is asynchronous to
-``clk``. Both reset pins are asynchronous and active low, and each is
-synchronized inside the block, so the chip needs no reset synchronizer for
-them. The two resets may be applied in any order. What each one does alone is
-given in :doc:`interface`.
+The specification's limits are 350 ps of insertion and 80 ps of skew. To
+balance at the spine, the chip's registers that exchange data with the block
+(the snapshot buffer on the sample stream and the compensator's controller on
+the estimate) should see the clock at the block's pin arrival plus the
+block's latency at the same corner. The Liberty view of each corner also
+carries the tree's shortest and longest latency on ``clk`` (as
+``min_clock_tree_path`` and ``max_clock_tree_path``), and its port arcs are
+measured from the pin, so a chip timing run that reads the views needs no
+latency entered by hand.
+
+``ring_clk`` enters on the north edge beside the ring ports and has a small
+tree of its own. It is asynchronous to ``clk`` and needs no balancing against
+it.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each domain synchronizes its
+own reset, so the chip needs no reset synchronizer and may assert and release
+the two resets in any order. Each domain enters and leaves reset on rising
+edges of its own clock, counted from the pin:
+
+=================================  ===============================  ===============================
+event                              core (``rst_n``, ``clk``)        ring (``ring_rst_n``, ``ring_clk``)
+=================================  ===============================  ===============================
+enters reset, ports close          2nd edge after the pin falls     2nd edge after the pin falls
+leaves reset                       4th edge after the pin rises     4th edge after the pin rises
+first frame taken                                                   5th edge after the pin rises
+first start accepted                                                7th edge after the pin rises
+=================================  ===============================  ===============================
+
+Either edge can come one later when the pin changes inside the setup window
+of the first edge. A pulse shorter than a cycle, or one that arrives while the
+clock is stopped, is held inside the block until it has passed through, but it
+takes effect at the ports only once the clock runs.
+
+At power-up the chip starts both clocks, asserts both resets and releases
+them. The controller sends its first frame from the fifth ``ring_clk`` edge
+after ``ring_rst_n`` rises. A start that reaches the core while the core is
+still in reset waits for it, and ``smp_ready`` then rises within 40 core cycles
+of the release of ``rst_n``. A core reset alone ends a running search without
+an estimate and the ring reports ``core_reset``. A ring reset alone returns the
+ring registers to their reset values and lets the core's search run on. The
+Resets section of :doc:`interface` gives both cases at every port.
 
 Port timing
 -----------
 
-The block was closed against these outside budgets, counted from the mean
-clock arrival at the block's registers. The chip's own paths must fit in the
-rest of the period.
+The block was closed against the outside delays below. They count from the
+mean arrival of ``clk`` or ``ring_clk`` at the block's own registers, which
+the constraints measure on the built tree. The chip's paths to and from these
+ports must fit in the outside delay, and the block's side of each path takes
+the rest of the period.
 
-===================================  =============  =================================
-interface                            clock          outside delay
-===================================  =============  =================================
-``smp_*`` in and out (east edge)     ``clk``        425 ps
-``est_*`` out (north edge)           ``clk``        375 ps
-``ring_in_*``, ``ring_out_*``        ``ring_clk``   5.0 ns
-``scan_*`` (shift mode only)         both, 10 ns    5.0 ns
-===================================  =============  =================================
+==============================================  ====  ============  =============  =====
+ports                                           dir   clock         outside, max   min
+==============================================  ====  ============  =============  =====
+``smp_valid``, ``smp_last``, ``smp_data``       in    ``clk``       425 ps         0
+``smp_ready``                                   out   ``clk``       425 ps         0
+``est_valid``, ``est_value``                    out   ``clk``       375 ps         0
+``ring_in_valid``, ``ring_in_data``             in    ``ring_clk``  5.0 ns         0
+``ring_out_valid``, ``ring_out_data``           out   ``ring_clk``  5.0 ns         0
+``scan_in[6:0]``, ``scan_out[6:0]``             both  ``clk``       5.0 ns         0
+``scan_in[7]``, ``scan_out[7]``                 both  ``ring_clk``  5.0 ns         0
+==============================================  ====  ============  =============  =====
 
-Every port is modelled with a ``BUFx2`` driver and a 5 fF load.
+The scan ports are timed only in the shift mode, where both clocks run at
+100 MHz. Every input was driven by a ``BUFx2_ASAP7_75t_L`` and every output
+loaded with 5 fF. Setup was checked at SS with 30 ps of uncertainty, and hold
+at SS and FF with 8 ps, both with 5% OCV. In the release's sign-off run every
+budget is met at every corner, and the clock reaches the port registers with
+a port skew of 9.5 ps. The reset pins have no outside budget. Inside
+the block they reach only their synchronizers, within one core period.
+
+The budgets themselves travel in the SDC views. The Liberty view of each
+corner holds the block's own side of each path: a setup and a hold arc from
+the clock pin at every input, and a clock-to-output arc at every output, all
+measured from the clock pin through the tree on that corner's extracted
+parasitics. The views are written with the inputs driven ideally, because the
+chip's own driver would otherwise be counted twice, and the timing model
+writer sets the constraints' port delays and derates aside. The arcs therefore
+carry no OCV, and the chip's timing applies its own derates to them as to any
+cell.
 
 Power
 -----
 
-The supply pins are on M9, and M8 and M9 carry power only. The static drop
-inside the block is held within 2.5% per rail with 3 mW per SRAM. The chip's
-grid and bumps add their own drop to this, so the chip's budget for the drop
-up to the block's M9 pins must leave the block its 2.5%.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, which run
+north to south across the core in VDD and VSS pairs. The chip's grid
+connects to the block on these M9 pins only. M8 and M9 over the block belong
+to its own grid, so the chip's M8 and M9 wiring must stay off the block except
+where it lands on the pins. Inside, the grid brings the current down to the
+rows as follows:
+
+======  ===============================================  ================  ========  =======
+layer   use                                              width             spacing   pitch
+======  ===============================================  ================  ========  =======
+M9      vertical straps, the supply pins                 1.6 um            0.4 um    21.6 um
+M8      horizontal straps                                1.6 um            0.4 um    21.6 um
+M7      vertical straps                                  0.544 um          0.192 um  10.8 um
+M6      horizontal straps                                0.288 um          0.096 um  5.4 um
+M5      vertical straps                                  0.12 um           0.072 um  5.4 um
+M5, M6  ring around the core                             0.504, 0.544 um   0.096 um
+M5      straps over each SRAM, joining its M4 stripes    0.12 um           0.072 um  2.7 um
+M1, M2  rails and followpins on every row                0.018 um                    0.54 um
+======  ===============================================  ================  ========  =======
+
+Spacing is the gap between the VDD and VSS strap of a pair. The sign-off run
+measured a static drop of 1.39% inside the block, against the
+specification's 2.5% per rail. That analysis takes each SRAM at 3 mW, as the
+specification does. The workload run (bench ``test=workload``) draws
+145.3 mW, of which the twenty macros take 120.8 mW, about
+6.0 mW each. The drop at that macro power has not been computed. The
+chip's grid and bumps add their own drop, so the chip's budget up to the M9
+pins must leave the block its 2.5%.
+
+Register ring
+-------------
+
+Configuration and status are reached over a daisy-chained ring of 48-bit
+frames on ``ring_clk``. Neither copy needs strap pins, because a request names
+its target by the number of nodes it must pass first (``hop``). The chip
+connects the controller's output to the first copy's ``ring_in_*``, that
+copy's ``ring_out_*`` to the second copy's ``ring_in_*``, and the second
+copy's ``ring_out_*`` back to the controller. Each node adds one register
+stage, so with no registers of the chip's own between them every response
+reaches the controller two ``ring_clk`` cycles after its request left,
+whichever copy answers.
+
+For example, a read of ``ESTIMATE`` (0x010) in the second copy is the frame
+``0x0410_0000_0000`` (request, read, ``hop`` 1, address 0x010). The first
+copy passes it on with ``hop`` 0, and the second answers in the same slot with
+``0x8010_`` followed by the 32-bit estimate. ``IDENT`` reads ``0xCDE7_0104``
+in both copies. The frame fields, the registers and the handshakes are given
+in :doc:`interface`. The ring has no ready, so the controller must not send
+frames to a node that is in reset.
 
 Test
 ----
 
-Eight scan chains: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, with
-``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with ``scan_en`` and
-``test_mode`` high. In test mode the reset pins drive the resets directly,
-bypassing the synchronizers. The ASAP7 scan flops have only an inverting
-output, so a chain inverts at every flop; the order and inversion of each
-chain are in ``build/zealand_cde/scan_chains.txt``.
+The block has full scan in eight chains, each from ``scan_in[i]`` to
+``scan_out[i]``. The chains were balanced by flop count within each clock:
+
+=====  ============  ===========================================
+chain  clock         flops
+=====  ============  ===========================================
+0-6    ``clk``       777 or 778 each, 5,440 in all
+7      ``ring_clk``  335
+=====  ============  ===========================================
+
+In functional mode the chip holds ``scan_en``, ``test_mode`` and every
+``scan_in`` low, as the functional constraints assume, and every ``scan_out``
+stays low because it is gated by ``scan_en`` at the port. To shift, the tester
+raises ``scan_en`` and ``test_mode``, holds both reset pins high and runs both
+clocks at 100 MHz. With ``scan_en`` high every clock gate passes its clock, so
+every register shifts. ``test_mode`` bypasses the reset synchronizers and their
+retiming stages, so each reset pin then drives its domain's reset directly.
+Only the functional and shift modes are constrained.
+
+The library's scan flops have only an inverting output, so a chain of ``n``
+flops inverts the data ``n`` times between its ports. The order of every
+chain is written to ``build/zealand_cde/scan_chains.txt`` by ``make stitch``.
+The gate-level shift simulation of the release passed with flush and random
+patterns through all 5,775 flops, and the shift mode has a setup slack
+of +639 ps and a hold slack of +0.5 ps.
 
 Using the estimate
 ------------------
 
-``est_value[15:0]`` is the pulse broadening in eighth-symbol units, two's
-complement, for a channel ``H(f) = exp(-j pi eta (f T)^2)``. The sign is the
-opposite of the reference's equation (4) form, for the reason given in
-:doc:`spec`. The default ``GUARD`` of 8 trials suits a roll-off of 0.15 and
-above; at a roll-off of 0.1 with a matched receive filter the model needs 9
-to 10. At a roll-off of 0.1 the rescan's error grows to about one symbol,
-because the clock tone is weak, so such links should take more blocks.
+``est_value`` is valid while ``est_valid`` is high. ``est_value[15:0]`` is the
+pulse broadening eta in eighth-symbol units, two's complement, for a channel
+``H(f) = exp(-j pi eta (f T)^2)``. This sign is the opposite of the one in
+"Maximum Likelihood-Based Blind Dispersion Estimation for Coherent Optical
+Communication", for the reason given in the Trials section of :doc:`spec`.
+``est_value[31:16]`` is the ratio of the coarse peak to the runner-up,
+unsigned 8.8. It reads 0xFFFF when no trial lay beyond the guard, and 0 when
+the peak itself was 0. For example, ``0x0300_FEFE`` is eta = -258 / 8 = -32.25
+symbols with a peak three times the runner-up. The rescan looks one symbol
+either side of the coarse peak, so the estimate lies between ``ETA_START - 1``
+and ``ETA_START + TRIAL_COUNT`` symbols.
+
+The model holds the estimate within one eighth of a symbol for eta from
+-320.43 to 250.2 symbols, at a roll-off of 0.3 without noise and at 0.5 with
+a matched receive filter at 10 dB SNR (the model's accuracy tests). The error
+grows as the roll-off falls (``runs/accuracy.rst``, 64 searches a case at the
+register defaults). At a roll-off of 0.1 the largest error is 0.98 symbol with
+the transmit filter alone and 1.3 to 1.9 symbols with a matched receive
+filter, where up to 16 of the 64 searches miss by more than one symbol. With a
+matched filter it is already about one symbol at 0.15 and 0.7 symbol at 0.2.
+Searches of more than one block (``BLOCK_COUNT`` above 1) were not measured.
+
+The runner-up of the ratio test is the best trial more than ``GUARD`` trials
+from the peak. With the default ``RATIO`` of 1.5, the default
+``GUARD`` of 8 keeps the peak's main lobe out of the test at a roll-off of
+0.15 and above, with or without a matched receive filter (the model's guard
+test). At a
+roll-off of 0.1 the model's score-profile table (``python3 -m model.profile``)
+needs a guard of 9 with a matched receive filter, so the controller should
+write ``GUARD`` 9 or more for such links. A guard that is too small does not
+corrupt the estimate. The runner-up then comes from the main lobe, the ratio
+test fails more often, and the search takes more blocks: 1.27 on average at
+0.1 with a matched filter and ``GUARD`` 8, with 2 of 64 searches reaching
+``MAX_BLOCKS`` without a pass (``runs/accuracy.rst``).
+
+Hand-off views
+--------------
+
+Each view is built by a make target in the block's repository into
+``build/zealand_cde``:
+
+===============  ==================================================  =================
+view             file                                                target
+===============  ==================================================  =================
+routed database  ``final.odb``                                       ``make finish``
+GDS              ``final.gds``                                       ``make finish``
+LEF abstract     ``views/zealand_cde.lef``                           ``make views``
+Liberty, SS      ``views/zealand_cde_slow.lib``                      ``make views``
+Liberty, TT      ``views/zealand_cde_typical.lib``                   ``make views``
+Liberty, FF      ``views/zealand_cde_fast.lib``                      ``make views``
+final netlist    ``views/zealand_cde.v``                             ``make views``
+SPEF, SS         ``views/zealand_cde_slow.spef``                     ``make views``
+SPEF, TT         ``views/zealand_cde_typical.spef``                  ``make views``
+SPEF, FF         ``views/zealand_cde_fast.spef``                     ``make views``
+SDC, functional  ``views/zealand_cde_func.sdc``                      ``make views``
+SDC, shift       ``views/zealand_cde_shift.sdc``                     ``make views``
+===============  ==================================================  =================
+
+The twenty SRAMs are empty cells in the GDS, because the kit has no layout
+for them. The netlist leaves out the filler, decap and tap cells. The SRAMs
+have a typical-only timing view, so every figure that rests on their timing
+is an estimate.
+
+``make release-views`` copies the small text views (the LEF, the three
+Liberty views and the two SDCs) into the folder ``views/`` of the
+repository, where they are committed with the release. The sign-off
+command's ``rebuilt`` check compares that copy with a fresh build and passes
+only if they are equal, with Liberty figures allowed to differ by 1% or
+0.5 ps.
+
+``make readback`` checks the views as the chip will use them. It instantiates
+the block from its LEF and Liberty in a small top with the SDC budgets around
+it, has OpenSTA report the port timing at each corner and compares it with the
+flat run, and checks that every LEF pin is on its edge and layer. Setup at
+every port and hold at the inputs must agree with the flat run within 9.43 ps
+(1% of the core period). The comparison is made without the constraints'
+derates on either side, because the Liberty views carry no on-chip variation
+and the chip applies its own. Output hold is printed but not judged: each
+clock-to-output arc in the Liberty view is the latest path, so the view reads
+output hold up to 48 ps better than the flat run does at SS (29 ps at FF)
+on the eighth pass. Hold at the block's outputs must therefore be taken from the
+netlist and its SPEF.

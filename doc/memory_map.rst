@@ -59,8 +59,9 @@ Measured cycle counts
 The counts below come from the bench's workload run (``test=workload``), which
 reads the phase counters on the ring after a three-block search and checks
 them against the block latency it measures at the ports. They are the figures
-``bench_*`` of the sign-off run of the second layout pass (commit 86c170e,
-RTL as frozen at 231497c), at M = 4.
+``bench_*`` of the recorded sign-off run of the eighth layout pass (flow and
+RTL at commit 5fc6906, ``runs/signoff_pass8.rst``), at M = 4, and the same as
+those of every earlier pass since the second.
 
 ================  =========  ========
 phase             planned    measured
@@ -71,7 +72,7 @@ pair pass         2,048      2,048
 trial             1,024      1,024
 ================  =========  ========
 
-The same run measured 32,470 + 1,024 T cycles from the last beat of the last
-block to ``est_valid``, as :doc:`spec` gives, and the spectrum store unit
-bench (``tests/run_store_tb.sh``) saw every read in the lane register three
-cycles after its issue.
+The second pass's run (commit 86c170e) measured 32,470 + 1,024 T cycles from
+the last beat of the last block to ``est_valid``, as :doc:`spec` gives, and
+the spectrum store unit bench (``tests/run_store_tb.sh``) saw every read in
+the lane register three cycles after its issue.
