@@ -3,27 +3,31 @@ Eighth pass: clock tree at the causes, and one clean rebuild
 
 The eighth pass is one run of the committed flow. Commit 5fc6906 was cloned
 afresh into an empty build folder and built with ``make signoff THREADS=8
-RUN=pass8``, and ``signoff run signoff/zealand_cde.toml -j 8 --record``
-followed on the database it made. Every row of ``runs.csv`` named ``pass8``
-comes from that run and names that commit. The changes since the seventh
-pass are in the tree stage (``flow/cts.tcl``), in the ECO stage's handling of
-far clock sinks, in the hand-off views, and an elaboration guard in the RTL
-that adds no logic.
+RUN=pass8``. Every row of ``runs.csv`` named ``pass8`` comes from that build
+and names that commit. The sign-off run inside the target was stopped once a
+bench fault had shown (``runs/signoff_pass8.rst``), the project's own checks
+ran to the end, and ``signoff run signoff/zealand_cde.toml -j 11 --record``
+then judged the same database from commit 2fb5534, which changes only the
+bench and the sign-off configuration. The changes since the seventh pass are
+in the tree stage (``flow/cts.tcl``), in the ECO stage's handling of far
+clock sinks, in the hand-off views, and an elaboration guard in the RTL that
+adds no logic.
 
 Tree balance
 ------------
 
-The seventh pass's tree stage ended with the score banks 78 to 104 ps early
-against its target, where its branch model predicted 20 to 31 ps. Two faults
-lay behind that. An SRAM's driver stayed at the SRAM's pin channel, so the
-wire from the tree net to it, up to 190 um for the score banks, hung on the
-tree net itself. The model counted that wire at 0.0016 ps/um2, far more than
-it took, and the wire's load slowed every register below the same net. The
-drivers also saw edges of 100 to 200 ps at their inputs. Each SRAM driver now
-takes its edge from a tap buffer that is hung like a gate's driver: the tap
-moves next to the chosen net's driver, so the net only gains one buffer
-input, and the wire to the SRAM's driver is measured in every round with the
-same 0.3 ps/um step for a move as a gate's.
+The seventh pass's tree stage, run again on this pass's stitched database
+(which equals the seventh pass's), ended with the score banks 78 to 104 ps
+early against its target, where its branch model predicted 20 to 31 ps. An
+SRAM's driver stayed at the SRAM's pin channel, so the wire from the tree net
+to it, up to 190 um for the score banks, hung on the tree net itself. The
+model's estimate of that wire missed by 60 to 80 ps, the wire's load slowed
+every register below the same net, and the drivers saw edges of 100 to
+200 ps at their inputs. Each SRAM driver now takes its edge from a tap buffer
+that is hung like a gate's driver: the tap moves next to the chosen net's
+driver, so the net only gains one buffer input, and the wire to the SRAM's
+driver is measured in every round with the same 0.3 ps/um step for a move as
+a gate's.
 
 The register trees themselves were uneven. With the tree builder's default
 balance between the two halves of each level, four leaves at the west end of
@@ -34,9 +38,9 @@ stage now lets each level split the sinks where they lie
 (``-clustering_unbalance_ratio 1.0``), which took the peak search's spread
 from 61 to 27 ps and the ungated registers' from 48 to 29 ps on trials of the
 stage, and it moves the one register that the builder left on a net that
-also drives buffers (clocked 44 ps early) to the nearest leaf. Repeaters on long tree wires and pad
-buffers on early leaves were tried on the same stitched database and made
-the skew worse (78 to 80 ps), so neither went in.
+also drives buffers (clocked 44 ps early) to the nearest leaf. Repeaters on
+long tree wires and pad buffers on early leaves were tried on the same
+stitched database and made the skew worse (78 to 80 ps), so neither went in.
 
 At the tree stage, on the stage's own placement estimate at the slow corner:
 
@@ -51,11 +55,14 @@ gates and SRAMs off target  up to 103.7 ps    up to 17.0 ps
 
 ``scripts/clock_branches`` gives each branch's mean arrival against the mean
 of all 5,442 clk registers, without derates. At the tree stage the largest
-offset is 22.6 ps. After extraction of the final database it is
-34.9 ps, so five of the 38 branches end more than 20 ps from the
-mean, all late: spectrum bank 2 (+34.9 ps), score bank 0 (+27.8), the sequencer's word gate (+25.9), spectrum bank 3 (+23.5) and score bank 2 (+22.1). They are the branches
-whose taps hang on a leaf-level net, where the next choice up is about 20 ps
-earlier, and routing adds a few ps to their longer tap wires.
+offset is 22.6 ps (the sequencer's word gate). After extraction of the final
+database it is 34.9 ps, and five of the 38 branches end more than 20 ps from
+the mean, all late: spectrum bank 2 (+34.9 ps), score bank 0 (+27.8), the
+word gate (+25.9), spectrum bank 3 (+23.5) and score bank 2 (+22.1). The
+hanging stops at 8 ps from its target when it can, but the nets on offer are
+coarse, and its last round still left sinks up to 17 ps off. Why the SRAM
+branches gain a further 10 to 15 ps after extraction was not analysed on this
+pass. The skew keeps 25.7 ps of margin at the slow corner all the same.
 
 Sink clustering
 ---------------
@@ -92,8 +99,8 @@ registers up to 81 um from their leaf. With the clustering above it has 76
 leaves of up to 20 registers, and detailed routing now gains setup instead of
 losing it: +4.4 ps at global route, +14.3 ps after detailed routing, both on
 multiplier paths. The spread over the subtree's 1,504 registers is
-32.2 ps at the slow corner after extraction. The subtree keeps its one gate,
-since the cause was the clustering and not the gate, and the RTL is
+32.2 ps at the slow corner after extraction. Since detailed routing now
+gains setup on these paths, the subtree keeps its one gate and the RTL is
 unchanged.
 
 Results
@@ -162,9 +169,12 @@ The placed database of this run is byte-identical to one placed from the
 same netlist in another build folder earlier the same day at 8 threads:
 WNS +11.9 ps, HPWL 474,384.2 um, 51,151 cells. The synthesized netlist is
 byte-identical to the one synthesized before the ``NUM_MULT`` guard went in,
-which shows that the guard adds no logic. The clock tree, global route and
-detailed route of that other build also gave the same WNS, hold and cell
-area as the clean run.
+which shows that the guard adds no logic. The clock tree, global route,
+detailed route and ECO stages of that other build gave the same WNS, hold and
+cell area as the clean run, and its final database is byte-identical to the
+clean run's. The slow-corner SPEF differs only in its date line. The GDS
+files differ in 616 bytes, which were not traced further (GDS structures
+carry their dates).
 
 The layout of the final database:
 
