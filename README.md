@@ -16,9 +16,9 @@ ASAP7 at 1.06 GHz: about 50,000 cells and twenty `fakeram_256x64` macros
 **Status: not signed off.** The eighth layout pass is one clean rebuild of
 commit 5fc6906 (a fresh clone, an empty build folder, `make signoff
 THREADS=8`). The sign-off command's recorded run on it gives SIGNOFF OPEN:
-29 checks pass, 4 are not applicable, and `clocks` is open, and the one check that fails, `clocks`, fails on two peak search
-register clock pins whose edges read 68.3 ps at the typical corner against
-60 ps, both listed in `signoff/pending`. The project's own checks pass on the
+29 checks pass and 4 are not applicable, and `clocks` fails on two peak
+search register clock pins whose edges read 68.3 ps at the typical corner
+against 60 ps, both listed in `signoff/pending`. The project's own checks pass on the
 same database. The tree stage has since been changed to correct the clusters
 that left those two registers 65 um from their leaf (commit af0009f), and
 that change has run through the tree stage only.
@@ -44,7 +44,7 @@ project's own checks on the same database, unless a row names another run.
 | outline | 2:1 at 52% starting utilization, die fixed at RTL freeze | core 283.50 x 141.75 um, die 292.14 x 146.07 um (42,673 um2, the goal); 52.7% at the start of placement | `scripts/outline`, sign-off `goals` |
 | edges | `smp_` east; `est_`, ring, scan north; clock south-west | floorplan check passes; the read-back finds every LEF pin on its edge | `scripts/outline`, `make readback` |
 | layers | signals M1 to M7, M8 and M9 power | `routing` passes with top layer M7 | sign-off |
-| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.39 (VSS), 1.21 (VDD)% | sign-off |
+| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.39% (VSS), 1.21% (VDD) | sign-off |
 | DRC, LVS | clean | 0 DRC violations beyond the stock blocks' markers; LVS passes | sign-off |
 | phase lengths | 1,024 / 12,288 / 2,048 / 1,024 cycles at M = 4 | 1,024 / 12,288 / 2,048 / 1,024 | bench `test=workload` in sign-off |
 | bank read | three cycles, issue to lane register | three cycles | `tests/run_store_tb.sh` |
