@@ -141,6 +141,19 @@ The skew limit is 80 ps, so the margin is 25.7 ps at the slow corner and
 more at the others, and the insertion delay has 46.8 ps left against
 350 ps.
 
+From the logs of the clean build:
+
+.. code-block:: text
+
+   Clock tree registers moved from upper nets to a leaf: 1
+   Clock sinks clk, round 6: registers at 325.9 ps, target 325.9 ps, gates and SRAMs up to 17.0 ps off
+   Clock tree before repair: clk      slow    all        5462 pins, insertion 280.8 to 325.6 ps, skew  44.8 ps
+   Clock tree before repair: clk      fast    all        5462 pins, insertion 196.8 to 232.4 ps, skew  35.6 ps
+   ECO round 1: 25 clock sinks more than 30 um from their leaf
+   ECO round 1: 18 new or resized cells, 36 nets to route again
+   ECO round 2: 1 new or resized cells, 2 nets to route again
+   ECO route, round 2: 0 violations
+
 =====================================  ========================  ========================
 ECO stage                              seventh pass              eighth pass
 =====================================  ========================  ========================
