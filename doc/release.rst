@@ -11,8 +11,9 @@ reset, power and test them, and which views to take, is given in
 Release 1.0 is not made yet. Its candidate is the eighth layout pass, a
 clean rebuild of commit 5fc6906 (a fresh clone, an empty build folder,
 ``make signoff THREADS=8``), and the sign-off command's recorded run on that
-database gives SIGNOFF OPEN: 29 checks pass, 4 are not applicable, and ``clocks`` is open, and two clock pins are over the
-slew limit at the typical corner, both listed in ``signoff/pending``. The
+database gives SIGNOFF OPEN: 29 checks pass and 4 are not applicable, and
+``clocks`` fails on two clock pins over the slew limit at the typical corner,
+both listed in ``signoff/pending``. The
 release run (``--release``) needs nothing open, so it has not been run. The
 figures below are those of the candidate. Its main sign-off figures are in
 ``runs/signoff.csv`` and its stages in ``runs/runs.csv``, every row of them
@@ -137,7 +138,9 @@ order::
 
 While the two clock pins of the eighth pass are open, the ``--release`` run
 ends SIGNOFF FAIL, and the release waits for the next full pass with the
-corrected tree stage (commit af0009f).
+corrected tree stage (commit af0009f). The candidate's database itself
+rebuilds from commit 5fc6906, since the tree stage of later commits differs,
+and the committed ``views/`` are that database's.
 
 The first builds every stage from synthesis to GDS and the hand-off views,
 then runs the sign-off command and the project's own checks. It takes hours.
