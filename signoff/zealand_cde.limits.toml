@@ -101,3 +101,9 @@ max = 4095
 figure = "die_area_um2"
 min = 42672
 max = 42674
+
+# Power recovery after release 1.0: workload power at most 116 mW, a fifth
+# below release 1.0's 145.3 mW, with every other limit held
+[[goal]]
+figure = "power_mw"
+max = 116
