@@ -223,3 +223,149 @@ for the design.
      - bench ``test=framing``: a core reset after exactly 500 beats, then a
        search on a source that keeps its place and holds one more block;
        the estimate must be that block's.
+
+Review of the bank clock gates
+------------------------------
+
+The plan for the bank clock gates (:doc:`spec`, "Bank clock gates" and
+"Clock tree") was read against the requirements alone, before the RTL
+change, and worked through the cases below with cycle numbers and
+estimated delays. No functional fault was found: the gate enable is the
+macro's own ``ce_in``, so every macro captures what it captured before. The
+fixes are to the plan's wording and to how the flow keeps the tree builder
+off the gates. The runs named here are those of the tenth layout pass
+(``runs/pass10.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Enable setup at SS. The gate's clock comes one gate delay (about
+       30 ps) before the macro's, and the gate's setup replaces the
+       macro's 50 ps. Against release 1.0's worst ``ce_in`` slack of
+       326 ps, the enable keeps about 277 to 307 ps, and still about
+       157 ps if the tree moved the macro 80 ps early against the launching
+       register.
+     - holds
+     - The plan states the decode before the select register and the
+       resulting budget (a row in "Budgets").
+     - sign-off setup at SS on the tenth pass; the worst bank gate enable
+       path is in ``runs/pass10.rst``.
+   * - 24
+     - Enable hold at FF. The gate's clock is earlier than the macro pin,
+       so hold at the gate is easier than it was at ``ce_in``. In the worst
+       legal skew about 45 ps of hold buffering would be needed, which the
+       setup slack absorbs.
+     - holds
+     - None.
+     - sign-off hold at FF on the tenth pass; the worst bank gate enable
+       hold is in ``runs/pass10.rst``.
+   * - 25
+     - First access after a core reset. The domain leaves reset at edge R.
+       The selects are zero after R, so no bank edge at R + 1. The first
+       ingest write reaches its gate by R + 6 at the latest, through the
+       ordinary path.
+     - holds
+     - None.
+     - unit bench ``tests/run_bank_gate_tb.sh``: no macro edge in reset or
+       at the first edge after it, and a write issued right after reset is
+       read back.
+   * - 26
+     - Edges while the core enters reset. Accesses loaded at the edge E at
+       which the domain enters reset, and the one before it, still clock
+       their banks at E and E + 1 (up to eight banks each). The plan said no
+       bank was clocked from the first edge in reset.
+     - minor
+     - The "Core reset" paragraph now gives the last edges as E and E + 1,
+       as ``ce_in`` was before, and no bank edge from E + 2 to the first
+       issue.
+     - unit bench: a macro edge at exactly the edges with ``ce_in`` high,
+       checked at every edge, reset included.
+   * - 27
+     - Abort during the FFT. With the last issue in cycle L + 999 of stage
+       0, the groups in flight give 36 bank edges (32 writes, 4 reads) in
+       the 8 cycles after the halt, then none. This holds only if the write
+       selects are not behind a lane gate that closes at the halt.
+     - holds
+     - The plan states that the write selects sit on the ungated clock and
+       that an abort drains for eight cycles.
+     - bench ``test=control`` on the RTL and both netlists in sign-off;
+       unit bench edge rule.
+   * - 28
+     - The tree builder and the bank gates. Stock tree synthesis may buffer
+       below a gate, balance the gate's clock pin instead of the macro's
+       (leaving the macro one gate delay late), move a gate into the pin
+       channel, or resize it in repair.
+     - moderate
+     - The tree builder gets only the register trees' nets. The flow places
+       each bank gate at its channel, hangs its tap by the delay measured to
+       the macro pin, and never resizes a clock gate. The tree stage and
+       each ECO round stop the build if a macro is not clocked straight
+       from its own gate, fed by its own tap, within 50 um of its clock
+       pin.
+     - ``flow/bank_gates.tcl`` in the tree stage and both ECO rounds;
+       ``make check-bank-gates-bad`` shows it failing on the placed
+       database.
+   * - 29
+     - Balance across corners. A tap and an SLVT gate against two buffer
+       levels and leaf wire differ by about 15 ps at most between SS and
+       FF. The tree builder's own report would count the gates' clock pins,
+       not the macros'.
+     - holds
+     - Insertion and skew are measured by timing analysis at the register
+       and macro clock pins at every corner.
+     - ``scripts/clock_tree`` at SS, TT and FF and ``scripts/clock_branches``
+       on the tenth pass.
+   * - 30
+     - The gate was an ``ICGx1`` in one section and an SLVT ``ICGx8DC`` in
+       another.
+     - minor
+     - The plan now says the RTL's ``ICGx1`` is upsized at the tree stage.
+     - none needed.
+   * - 31
+     - Bank read and phases. The three-cycle read, the write distance of
+       seven and every phase length stay as they were.
+     - holds
+     - None.
+     - store unit bench (``tests/run_store_tb.sh``); the bench's phase
+       figures in sign-off.
+   * - 32
+     - Scan. In shift every gate is open and every macro clocked, as in
+       release 1.0. In capture a bank is clocked only where the captured
+       state enables it.
+     - holds
+     - None.
+     - unit bench with ``scan_en`` high; sign-off timing of the shift mode.
+   * - 33
+     - Simulation. An idle macro model turns its output to X, a gated one
+       keeps its word. Both give the same lane value, but a consumer that
+       read a bank's output late would no longer show X, and a mutant that
+       ties a gate's enable high changes no port.
+     - minor
+     - The unit bench checks that a macro is clocked exactly when its
+       ``ce_in`` is high, and that lane data arrives three cycles after the
+       read select.
+     - unit bench; its run on a copy of the bank with the gate enable tied
+       high must fail.
+   * - 34
+     - Latch transparency, glitches, power-up and the test enable. The
+       latch is open while the clock is low and the gate output is the AND
+       of the clock and the latch, so no glitch passes, and the latch
+       settles in the first low phase after power-up.
+     - holds
+     - None.
+     - none needed.
+   * - 35
+     - Evidence for the saving. The spectrum banks' duty depends on the
+       workload (about 29% at 16 trials, 13% at 1,024), so the saving shows
+       only with the power check's workload on the gated clock nets.
+     - minor
+     - The plan names the workload behind the 25% figure.
+     - sign-off power check on the tenth pass, by group and by macro, in
+       ``runs/pass10.rst``.

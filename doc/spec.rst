@@ -415,6 +415,97 @@ result registers) are clocked through ``cde_clock_gate``, a wrapper around
 ``ICGx1``. Its test enable is ``scan_en``, so every register shifts during
 scan.
 
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the twenty SRAM banks is clocked through a ``cde_clock_gate`` of its
+own, inside ``cde_sram_bank``. The RTL gate is an ``ICGx1``, and the tree
+stage upsizes it to an SLVT ``ICGx8DC`` like every other gate. The macro's
+Liberty view charges internal power on every edge of its clock pin, whether
+or not ``ce_in`` is high, so an ungated macro costs its clock power in every
+cycle (about 2.86 mW per macro at the typical corner on release 1.0's
+workload, 57 mW for the twenty, an estimate on the typical-only view). On
+the power check's workload (bench ``test=workload``: three blocks, 16
+trials) a spectrum bank's ``ce_in`` is high in 25.0% of the cycles and a
+score bank's in 0.9%. The share depends on the search: more trials raise
+the time spent in trials, where two of the sixteen banks are read a cycle,
+and lower it.
+
+Enable. The gate enable of a bank is the same signal as its ``ce_in``, so
+the macro sees a rising edge exactly in the cycles in which it is read or
+written, and in no other:
+
+* spectrum bank ``b``: the OR of the four read selects for ``b`` in the
+  issue register and the four write selects for ``b`` in the write lane
+  registers. Both are one-hot bank selects, decoded from the address before
+  the register and loaded at the start of the cycle in which the access
+  stands at the macro pins. They sit on the ungated clock and clear at each
+  cycle without an access;
+* score bank ``b``: the peak search read, the write of the word register
+  for trial ``t`` with ``t[1:0] = b``, or the read for the
+  read-modify-write of such a trial. All three come from flip-flops loaded
+  at the start of the cycle.
+
+The gate's latch is open while the clock is low and closes at the rising
+edge that the macro would capture on. The enable launched at edge ``n``
+therefore passes edge ``n + 1`` or holds it back, which is the edge at which
+the macro samples ``ce_in``, ``we_in``, the row and the data. A bank that is
+disabled in a cycle would have ignored that edge anyway, since its
+``ce_in`` is low; the only visible difference is in simulation, where the
+model of an ungated macro turns its read data to X after an idle edge, and
+a gated one keeps its last word. The read crossbar selects a bank's data
+only in the cycle after the bank was read, so it never looks at either.
+
+Setup. The gate stands at the mouth of the macro's pin channel, in the
+place of release 1.0's SRAM clock driver, and its clock arrives one gate
+delay (about 30 ps at SS) before the macro's. Its setup check therefore
+has that much less time than the ``ce_in`` check at the macro. On release
+1.0's routed database the worst ``ce_in`` path at SS has 326 ps of slack
+(launch, an AND-OR of eight selects, 50 ps macro setup), and the score
+banks' 374 ps. With the gate's own setup in place of the macro's, the
+enable keeps over 250 ps, so no enable is computed a cycle early and no
+register is added on the path.
+
+Hold. The enable's launching flip-flops sit on the register tree, and the
+gate's clock arrives about one gate delay earlier than the balanced macro
+pin, so hold at the gate is easier than hold at ``ce_in`` was. The flow
+repairs any hold miss on the enable as on every other path, at FF.
+
+Read latency and phases. Address issue, the macro's capture edge, the read
+crossbar and the lane register stay where they were: the gate decides only
+whether an edge reaches a macro, not when. The bank read stays three cycles
+from address issue to lane register, the write distance ``D = 7`` is
+unchanged, and no phase length moves.
+
+Scan. In shift (``scan_en`` high) the test enable opens every bank gate,
+so the macros are clocked as in release 1.0. In capture (``scan_en`` low)
+a bank is clocked only where the captured state enables it. The macros are
+not on a chain.
+
+Core reset. The issue register, the write lane selects and the score
+store's stage valids clear synchronously with the core reset. Accesses
+loaded before the reset was seen still clock their banks at the edge at
+which the domain enters reset and at the one after it, exactly as their
+``ce_in`` did before. From the second edge after that until the first issue
+after the reset, no bank is clocked. The macro contents stay as they were,
+and no search relies on them across a reset.
+
+First cycle after reset. The selects are still zero at the first edge out
+of reset, so no bank is clocked there. The first access is a write or read
+issued after that edge, and its gate opens for the edge at which its
+address stands at the pins, as in every later cycle.
+
+Abort. An abort halts the address generator, so no new read is issued.
+Groups already in flight finish their writes over the next eight cycles,
+and the write selects, which are not behind a lane gate, open those banks'
+gates for exactly those edges, as they raised ``ce_in`` before. After the
+drain no bank is clocked. The state of the banks after an abort is the same
+as without the gates.
+
+Further recovery. The other clock gates of the block stay as they are.
+Any further change (gates for units idle between acquisitions, threshold
+voltage by slack) goes in only with the report line that justifies it.
+
 Floorplan
 ---------
 
@@ -447,10 +538,19 @@ eastward, 160 nm wide with double spacing (the kit allows no 64 nm width on
 these layers), runs from a corner buffer to the root buffer at the centroid
 of the sixteen spectrum banks. The tree builder builds one tree under the
 root for the ungated registers and one under each clock gate. Every gate is
-an SLVT ``ICGx8DC`` with a driver buffer of its own, and every SRAM has a
-driver at the mouth of its pin channel. Each driver is hung on the register
-tree, or on the trunk beside the corner buffer, at the net that brings its
-sinks closest to a common target. The multiplier gate, with the deepest
+an SLVT ``ICGx8DC`` with a driver buffer of its own. Every SRAM's bank
+gate, also an SLVT ``ICGx8DC``, stands at the mouth of its pin channel and
+drives the macro's clock pin directly; it takes its clock from a tap buffer
+of its own. The twenty bank gates are part of the tree, but the tree
+builder is given only the register trees' nets, so it builds nothing below
+a bank gate and never moves one. The flow places each bank gate at its
+channel before the tree is built and hangs its tap like a gate's driver,
+with the delay through tap, wire and gate measured to the macro pin. Repair
+never resizes a clock gate, and the tree stage and each ECO round stop the
+build if a macro is not clocked straight from its own gate, fed by its own
+tap, within 50 um of the macro's clock pin. Each driver
+or tap is hung on the register tree, or on the trunk beside the corner
+buffer, at the net that brings its sinks closest to a common target. The multiplier gate, with the deepest
 subtree (1,504 registers), hangs on the trunk, which saves it the root buffer
 and the levels above the leaves. Insertion delay is at most
 350 ps and skew within 80 ps over register and SRAM clock pins, with the SRAM
@@ -477,6 +577,8 @@ bank read                         SRAM clock to output (typical-only view, +10% 
 write and address                 lane register, 8:1 bank mux, up to 140 um, macro setup:
                                   about 600 ps
 macro input hold                  met by path delay and hold buffers
+bank gate enable                  selects to the gate's enable, ICG setup, one gate delay
+                                  less clock than the macro: over 250 ps of slack
 multiplier                        16 x 12 complex product in three stages
 clock                             insertion at most 350 ps, skew within 80 ps
 ================================  ==========================================================
