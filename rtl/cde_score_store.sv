@@ -136,6 +136,7 @@ module cde_score_store (
   for (genvar b = 0; b < 4; b++) begin : banks
     cde_sram_bank bank (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(bank_enable[b]),
       .write(bank_write[b]),
       .row(scan_read ? scan_row : trial[9:2]),

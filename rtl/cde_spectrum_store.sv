@@ -91,6 +91,7 @@ module cde_spectrum_store import cde_pkg::*; (
 
     cde_sram_bank macro (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(enable),
       .write(write),
       .row(row),
