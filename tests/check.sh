@@ -51,6 +51,7 @@ step schedule python3 -m model.schedule
 step function signoff run signoff/zealand_cde.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step store_bench bash tests/run_store_tb.sh
 step peak_bench bash tests/run_peak_tb.sh
+step bank_gate_bench bash tests/run_bank_gate_tb.sh
 step xcheck scripts/xcheck
 step sizing bash tests/run_sizing_check.sh
 
