@@ -26,7 +26,7 @@ $(STAMP_DIR)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan scan power_grid place check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan scan power_grid place check-floorplan check-floorplan-bad check-bank-gates-bad clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -63,6 +63,11 @@ check-floorplan-bad: $(BUILD_DIR)/place.odb
 	sed -E '0,/fakeram_256x64 \+ FIXED/s/(fakeram_256x64 \+ FIXED \( [0-9]+) [0-9]+ \)/\1 60000 )/' \
 	  $(BUILD_DIR)/place.def > $(BUILD_DIR)/place_moved_macro.def
 	CHECK_DEF=$(BUILD_DIR)/place_moved_macro.def openroad -no_init -exit flow/check_floorplan.tcl
+
+# The bank gate check on the placed database, where the gates still hang on
+# the clock port without their taps; it must fail.
+check-bank-gates-bad: $(BUILD_DIR)/place.odb
+	! BANK_GATES_DB=$(BUILD_DIR)/place.odb openroad -no_init -exit flow/check_bank_gates.tcl
 
 include flow/backend.mk
 

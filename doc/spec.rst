@@ -366,7 +366,14 @@ Four banks of 256 words hold 1,024 trial words, trial ``t`` at bank
 ``t[1:0]`` and row ``t[9:2]``. Each coarse trial does one write (first block)
 or one read-modify-write (later blocks) after its score is ready, within the
 64-cycle tail. The peak search reads the four banks in parallel, one row a
-cycle, 256 rows in each of its two passes.
+cycle, 256 rows in each of its two passes, and a row read in one cycle is on
+the store's output in the next.
+
+The sequencer gives the store the block's scaling as ``scale_up``
+(``E >= E0``) and ``scale_steps`` (``|E - E0|``, at most 16), and the store
+shifts each score by twice the steps. Both, and ``first_block``, hold for the
+whole block, while a score and its trial number are valid only with
+``score_valid``.
 
 Clocks and resets
 -----------------

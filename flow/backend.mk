@@ -35,7 +35,7 @@ $(BUILD_DIR)/stitch.odb: $(call stamp,flow/scan_stitch.tcl $(BACKEND_SCRIPTS) $(
 	$(call run_stage,flow/scan_stitch.tcl,$(THREADS),stitch)
 	grep -E "^Scan chain" $(BUILD_DIR)/stitch.log
 
-$(BUILD_DIR)/cts.odb: $(call stamp,flow/cts.tcl flow/clock_report.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/stitch.odb
+$(BUILD_DIR)/cts.odb: $(call stamp,flow/cts.tcl flow/clock_report.tcl flow/bank_gates.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/stitch.odb
 	$(call run_stage,flow/cts.tcl,$(THREADS),cts)
 	grep -E "^(Clock|Run record)" $(BUILD_DIR)/cts.log
 
@@ -48,7 +48,7 @@ $(BUILD_DIR)/route.odb: $(call stamp,flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FIL
 	grep -E "^(Detailed route|Run record)" $(BUILD_DIR)/route.log
 
 # Timing repair on the extracted routed database in two rounds, with the repaired nets routed again
-$(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl flow/bank_gates.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
 	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco_1,ECO_ROUND=1)
 	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco,ECO_ROUND=2)
 	grep -h -E "^(ECO|Run record)" $(BUILD_DIR)/eco_1.log $(BUILD_DIR)/eco.log

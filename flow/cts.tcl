@@ -101,15 +101,25 @@ foreach inst [$block getInsts] {
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers, so they are kept from it and hung on the register
-# tree afterwards like the gates.
+# tree afterwards like the gates. Each macro is clocked by a bank gate of its
+# own, which takes the place of a driver and gets no tree below it.
 set srams {}
+set bank_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    if {[[[$inst findITerm clk] getNet] getName] ne "clk"} {
-      error "[$inst getName] is clocked by [[[$inst findITerm clk] getNet] getName]"
-    }
-    lappend srams $inst
+  if {![[$inst getMaster] isBlock]} continue
+  set bank_gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$bank_gate eq "NULL" || [lsearch -exact $gates [$bank_gate getInst]] < 0 ||
+      [[[[$bank_gate getInst] findITerm CLK] getNet] getName] ne "clk" ||
+      [llength [[[$inst findITerm clk] getNet] getITerms]] != 2} {
+    error "[$inst getName] is not clocked by a bank gate of its own on clk"
   }
+  set bank_gate [$bank_gate getInst]
+  dict set bank_gates $bank_gate $inst
+  lappend srams $inst
+  set gates [lsearch -all -inline -exact -not $gates $bank_gate]
+}
+if {[llength $srams] != 20} {
+  error "expected 20 SRAMs, found [llength $srams]"
 }
 
 # Trunk
@@ -186,13 +196,13 @@ proc sink_place {sink} {
 }
 
 # Trees
-# The tree builder gets one tree under each root and one under each gate. Each
-# gate and each SRAM gets a driver buffer of its own, and the drivers wait on a
-# net that the tree builder leaves alone until they are hung on the register
-# tree. An SRAM's driver stays at its channel and takes its edge from a tap
-# buffer that is hung like a gate's driver. On the seventh pass the long wires
-# from tree nets straight to the SRAM drivers loaded those nets, slowed every
-# register below them and gave the drivers edges of up to 200 ps.
+# The tree builder gets one tree under each root and one under each register
+# gate. Each register gate gets a driver buffer of its own, and the drivers
+# wait on a net that the tree builder leaves alone until they are hung on the
+# register tree. An SRAM's bank gate stays at its channel and takes its edge
+# from a tap buffer that is hung like a gate's driver. On the seventh pass the
+# long wires from tree nets straight to the SRAM drivers loaded those nets,
+# slowed every register below them and gave the drivers edges of up to 200 ps.
 set domains [dict create clk $root_net ring_clk $ring_root_net]
 set feeds {}
 set drivers {}
@@ -204,19 +214,25 @@ dict for {clock net} $domains {
   [$feed findITerm Y] connect $waiting
   foreach iterm [$net getITerms] {
     set sink [$iterm getInst]
-    if {![$iterm isInputSignal] || !([[$sink getMaster] isBlock] || [[$sink getMaster] getName] eq [$gate_master getName])} continue
+    if {![$iterm isInputSignal] || [[$sink getMaster] getName] ne [$gate_master getName]} continue
+    if {[dict exists $bank_gates $sink]} {
+      set sram [dict get $bank_gates $sink]
+      lassign [sink_place $sram] x y
+      $sink setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+      set tap [place_new $buffer_master clock_tap_[$sram getId] {*}[sink_place $sram]]
+      set branch_net [new_clock_net clock_branch_[$sram getId]]
+      $iterm disconnect
+      $iterm connect $branch_net
+      [$tap findITerm Y] connect $branch_net
+      [$tap findITerm A] connect $waiting
+      dict set drivers $clock $sram $tap
+      continue
+    }
     set driver [place_new $buffer_master clock_driver_[$sink getId] {*}[sink_place $sink]]
     set sink_net [new_clock_net clock_driven_[$sink getId]]
     $iterm disconnect
     $iterm connect $sink_net
     [$driver findITerm Y] connect $sink_net
-    if {[[$sink getMaster] isBlock]} {
-      set tap [place_new $buffer_master clock_tap_[$sink getId] {*}[sink_place $sink]]
-      set branch_net [new_clock_net clock_branch_[$sink getId]]
-      [$tap findITerm Y] connect $branch_net
-      [$driver findITerm A] connect $branch_net
-      set driver $tap
-    }
     [$driver findITerm A] connect $waiting
     dict set drivers $clock $sink $driver
   }
@@ -577,6 +593,10 @@ report_tree "after repair"
 # wide wire met the 64 nm pin in an L, which broke M7's rectangles-only rule.
 create_ndr -name clock_trunk -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+
+# Bank gates after the repairs
+source flow/bank_gates.tcl
+check_bank_gates $block 50.0
 
 # Far sinks after the repairs
 # The ECO stage stops the build on a sink more than 30 um from its leaf; the

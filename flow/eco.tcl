@@ -96,6 +96,10 @@ if {$far_sinks > 0} {
   error "ECO round $round: $far_sinks clock sinks lie more than 30 um from their leaf; the tree stage should have moved them (their clock pins break the 60 ps slew limit at TT)"
 }
 
+# Bank gates
+source flow/bank_gates.tcl
+check_bank_gates $block 50.0
+
 # Slew comes first: on the seventh pass one write-data net from an SDFHx2
 # to the banks' buffers reached 356 ps against the 320 ps limit once routed.
 repair_design -slew_margin 10 -cap_margin 10
