@@ -49,7 +49,7 @@ proc worst {args} {
     return ""
   }
   set path [lindex $paths 0]
-  return [list [expr {1e12 * [get_property $path slack]}] [get_full_name [get_property $path startpoint]] \
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
 }
 
