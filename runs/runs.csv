@@ -49,3 +49,9 @@ pass9,2dbe19a,global_route,5.5,0.0,15.0,0,,7666.1
 pass9,2dbe19a,route,-1.6,-1.6,3.1,,0,7666.1
 pass9,2dbe19a,eco_1,8.1,0.0,7.2,,0,7666.1
 pass9,2dbe19a,eco,8.1,0.0,7.2,,0,7666.1
+pass10,42d82db,stitch,-28.6,-269.2,14.1,,,7136.5
+pass10,42d82db,cts,0.0,0.0,9.8,,,7407.3
+pass10,42d82db,global_route,-21.2,-21.6,15.0,0,,7561.8
+pass10,42d82db,route,-17.2,-39.6,-11.3,,0,7561.8
+pass10,42d82db,eco_1,4.8,0.0,5.0,,0,7563.7
+pass10,42d82db,eco,6.3,0.0,5.0,,0,7563.7
