@@ -10,8 +10,9 @@ the south edge at the south-west corner, where the chip's clock spine ends.
 Signal pins are on M4 to M7 and the supply pins on M9. The exact pin positions
 are in the LEF abstract.
 
-The measured figures in these notes come from the ninth layout pass, a clean
-rebuild of commit 2dbe19a (``runs/pass9.rst``).
+The measured figures in these notes come from the tenth layout pass
+(release 1.1), a clean rebuild of commit 42d82db (``runs/pass10.rst``),
+unless a paragraph names another.
 
 Clock
 -----
@@ -31,9 +32,9 @@ earliest.
 =======================  ==================  ==================  ==================
 figure                   SS                  TT                  FF
 =======================  ==================  ==================  ==================
-insertion delay          295.9 ps            240.0 ps            211.3 ps
-earliest sink            247.2 ps            196.0 ps            167.3 ps
-skew                     48.7 ps             44.0 ps             44.0 ps
+insertion delay          314.9 ps            246.2 ps            214.1 ps
+earliest sink            264.5 ps            209.0 ps            176.8 ps
+skew                     50.4 ps             37.2 ps             37.3 ps
 =======================  ==================  ==================  ==================
 
 The specification's limits are 350 ps of insertion and 80 ps of skew. To
@@ -144,16 +145,20 @@ M1, M2  rails and followpins on every row                0.018 um               
 ======  ===============================================  ================  ========  =======
 
 Spacing is the gap between the VDD and VSS strap of a pair. The sign-off
-run of the ninth pass measured a static drop of 1.19% on VSS and 1.05% on
-VDD inside the block, against the specification's 2.5% per rail, with ideal
-supplies on the thirteen M9 pin shapes of each rail. The specification takes
-each SRAM at 3 mW for this analysis, and the sign-off command adds that to
-the SRAM's own Liberty power on the workload (about 3.04 mW), so each macro
-draws about 6.04 mW in it. That is also the macro power of the workload's
-power figure, 120.8 mW of 145.3 mW for the twenty macros.
+run of the tenth pass (release 1.1) measured a static drop of 0.86% on VSS
+and 0.88% on VDD inside the block, against the specification's 2.5% per
+rail, with ideal supplies on the thirteen M9 pin shapes of each rail. The
+specification takes each SRAM at 3 mW for this analysis, and the sign-off
+command adds that to the SRAM's own Liberty power on the workload, so each
+macro draws 3.16 to 3.90 mW in it. That is also the macro power of the
+workload's power figure, 74.8 mW of 98.3 mW for the twenty macros. Each
+SRAM's clock is gated by its bank's access enable, so a macro draws clock
+pin power only in the cycles in which it is read or written.
 
-``scripts/ir_macro_power`` repeats the static analysis on the same database
-with every SRAM at a chosen power, as an analysis beyond the target:
+``scripts/ir_macro_power`` repeats the static analysis with every SRAM at a
+chosen power, as an analysis beyond the target. It was run on the ninth
+pass's database (release 1.0), whose SRAMs drew about 6.04 mW each in the
+sign-off analysis, and not repeated on the tenth:
 
 ==============================  ===============  ===============
 SRAM power                      VDD              VSS
@@ -169,6 +174,40 @@ it by about 0.3 mV per mW per macro, so the grid needs no change for the
 workload's SRAM power. The SRAM power rests on its typical-only Liberty view,
 so these figures are estimates. The chip's grid and bumps add their own drop,
 so the chip's budget up to the M9 pins must leave the block its 2.5%.
+
+Idle power
+~~~~~~~~~~
+
+Between acquisitions the block sits idle with both clocks running, and the
+chip carries two copies. As an analysis beyond the targets,
+``scripts/idle_power`` runs the sign-off command's power check alone on a
+window of its workload run, 84 to 413 ns (``signoff/zealand_cde_idle.toml``).
+The window opens when the ring leaves reset and closes before the ring takes
+the start frame, so no search runs. The core sits in its idle state, while
+the ring carries the IDENT read and the configuration writes and the sample
+source drives ``smp_data`` with ``smp_ready`` low. At 349 core cycles the
+window is short, but the idle block repeats the same cycle.
+
+=========================  ==================  ==================
+figure, TT                 release 1.0         release 1.1
+=========================  ==================  ==================
+power                      123.1 mW            65.8 mW
+macros                     119.6 mW            62.6 mW
+of which the 3 mW adder    60.0 mW             60.0 mW
+clock tree                 2.1 mW              1.7 mW
+sequential                 1.0 mW              1.0 mW
+combinational              0.4 mW              0.6 mW
+leakage                    2.8 mW              2.8 mW
+=========================  ==================  ==================
+
+Release 1.0's figure is from its database (the ninth pass), release 1.1's
+from the tenth pass's. The sign-off command adds the specification's 3 mW to
+every SRAM in both, so 60 mW of each total is that adder, whatever the SRAMs
+do. In release 1.0 each idle SRAM still drew about 2.85 mW of clock pin
+power. With the bank gates closed, an idle SRAM draws only its leakage,
+about 0.13 mW, so the two copies together draw about 115 mW less than with
+release 1.0. Like every SRAM figure these
+rest on the macro's typical-only Liberty view and are estimates.
 
 Register ring
 -------------
@@ -218,7 +257,8 @@ flops inverts the data ``n`` times between its ports. The order of every
 chain is written to ``build/zealand_cde/scan_chains.txt`` by ``make stitch``.
 The gate-level shift simulation of the release passed with flush and random
 patterns through all 5,775 flops, and the shift mode has a setup slack
-of +640 ps and a hold slack of +7.2 ps.
+of +622 ps and a hold slack of +5.0 ps. In shift every SRAM bank gate is
+open, so the macros are clocked at every shift edge as before.
 
 Using the estimate
 ------------------
@@ -292,8 +332,8 @@ path of every clock-to-output arc, so ``zealand_cde_CORNER.lib`` is the late
 view. ``zealand_cde_CORNER_early.lib`` is the same library with each
 clock-to-output delay table moved earlier, so that at 5.76 fF (the load index
 nearest the SDC's 5 fF) it gives the earliest arrival at that port, timed in
-the same session without derates. On the ninth pass the tables moved by 19.8
-to 52.3 ps at SS and 10.2 to 30.4 ps at FF, so a chip that times output hold
+the same session without derates. On the tenth pass the tables moved by 19.5
+to 97.4 ps at SS and 10.1 to 47.5 ps at FF, so a chip that times output hold
 on the late view alone is optimistic by that much. Read the early
 file for min analysis: in OpenSTA ``read_liberty -min`` after the late file,
 and as the early library set in other timers.

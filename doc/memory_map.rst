@@ -59,8 +59,8 @@ Measured cycle counts
 The counts below come from the bench's workload run (``test=workload``), which
 reads the phase counters on the ring after a three-block search and checks
 them against the block latency it measures at the ports. They are the figures
-``bench_*`` of the recorded sign-off run of the ninth layout pass (flow and
-RTL at commit 2dbe19a, ``runs/pass9.rst``), at M = 4, and the same as those
+``bench_*`` of the recorded sign-off run of the tenth layout pass (flow and
+RTL at commit 42d82db, ``runs/pass10.rst``), at M = 4, and the same as those
 of every earlier pass since the second.
 
 ================  =========  ========

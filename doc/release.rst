@@ -1,5 +1,182 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a clock gate in front of each SRAM bank, for
+power. The block, its ports, registers, timing budgets, outline and hand-off
+views are those of release 1.0, and the two are used the same way
+(:doc:`integration`).
+
+Release 1.1 is the tenth layout pass, a clean rebuild of commit 42d82db (a
+fresh clone, an empty build folder, ``make signoff THREADS=8 RUN=pass10``).
+The sign-off command's release run on that database, ``signoff run
+signoff/zealand_cde.toml --release`` from commit 7226656, gives
+SIGNOFF PASS with nothing pending: 31 checks pass, and ``frozen``, ``antenna`` and ``levels`` are not applicable. The main figures are those of the recorded run on the same
+database (``runs/signoff.csv``, recorded from commit ad0f259), and the
+stages are the ``pass10`` rows of ``runs/runs.csv``, each naming 42d82db.
+The release is tagged ``v1.1``. The tagged commit differs from 42d82db in
+records, documents and the committed views, which are that database's, and
+in analysis scripts that no stage reads (``scripts/bank_paths``,
+``tools/clock_drift``).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's power check read 145.3 mW on the workload, 120.8 mW of it in
+the twenty macros. Each macro's Liberty view charges its clock pin on every
+edge, whether or not ``ce_in`` is high, and each macro was clocked straight
+from the tree, so every macro drew 2.86 mW of clock pin power, the score
+banks included, although a spectrum bank is accessed in 25% of the
+workload's cycles and a score bank in 0.9%.
+
+* RTL (commit b43a348). ``cde_sram_bank`` clocks its macro through
+  ``cde_clock_gate``, enabled by the bank's own ``ce_in`` and opened by
+  ``scan_en`` in shift. A macro is clocked exactly at the edges at which it
+  reads or writes, and the bank read, the write distance and every phase
+  length stay as they were. The change was planned and reviewed before the
+  RTL (:doc:`design_review`, rows 23 to 35), and ``tests/run_bank_gate_tb.sh``
+  checks the edge rule at every clock edge.
+* Tree stage (commit fc19bbd). Each bank gate stands at its macro's pin
+  channel in the place of the old driver buffer and is hung on the register
+  tree by the delay to the macro pin, and the build stops if a macro is not
+  clocked straight from its own gate.
+* Nothing else was changed for power. The bank gates alone bring the
+  workload's power below the goal, so no other recovery was put in.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are from the ninth pass's recorded run (commit
+d2196a9), release 1.1's from the tenth pass's (commit ad0f259), unless a row
+names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - target
+     - specification
+     - release 1.0
+     - release 1.1
+   * - power (goal)
+     - at most 116 mW on the workload
+     - 145.3 mW, 120.8 mW of it macros
+     - 98.3 mW, 74.8 mW of it macros
+   * - core clock
+     - 943 ps at SS, hold at FF
+     - setup +8.1 ps, hold +7.2 ps
+     - setup +6.3 ps, hold +5.0 ps
+   * - scan shift
+     - 100 MHz, eight chains
+     - setup +640 ps, hold +7.2 ps
+     - setup +622 ps, hold +5.0 ps
+   * - port budgets
+     - met at every corner
+     - met, port skew 20.0 ps
+     - met, port skew 22.0 ps
+   * - clock insertion
+     - at most 350 ps (``scripts/clock_tree``)
+     - 295.9 / 240.0 / 211.3 ps (SS / TT / FF)
+     - 314.9 / 246.2 / 214.1 ps
+   * - clock skew
+     - within 80 ps (``scripts/clock_tree``)
+     - 48.7 / 44.0 / 44.0 ps
+     - 50.4 / 37.2 / 37.3 ps
+   * - clock pin slew
+     - at most 60 ps
+     - 47.4 ps at TT
+     - 31.2 ps at TT
+   * - IR drop
+     - within 2.5% per rail
+     - 1.19% VSS, 1.05% VDD
+     - 0.86% VSS, 0.88% VDD
+   * - SLVT share
+     - at most 32% (``scripts/slvt_share``)
+     - 8.0% of 55,832 cells
+     - 8.6% of 55,216 cells
+   * - outline
+     - die 42,673 um2, fixed
+     - 42,673 um2
+     - 42,673 um2
+   * - DRC, LVS
+     - clean
+     - 0, LVS passes
+     - 0, LVS passes
+   * - function
+     - bench, coverage, mutants
+     - 99.7% lines, 98.9% branches, 27 of 30 mutants, 19 of 20 in control
+     - 99.7% lines, 98.9% branches, 26 of 30 mutants, 19 of 20 in control
+   * - read-back
+     - ``make readback``
+     - 17 checks pass
+     - 17 checks pass, output hold 3.3 to 5.1 ps pessimistic at SS
+
+Power by group, from the power check's figures (TT, workload of 108.3 us):
+
+==================  ==============  ==============
+group               release 1.0     release 1.1
+==================  ==============  ==============
+power               145.27 mW       98.34 mW
+macros              120.83 mW       74.80 mW
+clock tree          4.41 mW         4.02 mW
+sequential          6.57 mW         6.66 mW
+combinational       13.45 mW        12.86 mW
+leakage             2.71 mW         2.72 mW
+==================  ==============  ==============
+
+The macro figure includes the specification's 3 mW per SRAM (60 mW for the
+twenty), which the sign-off command adds whatever the SRAM does. Without
+it the macros fall from 60.8 to 14.8 mW: a spectrum bank now draws
+0.87 to 0.90 mW and a score bank 0.16 mW, against 2.98 to 3.09 mW each
+before. The twenty bank gates draw 0.14 mW together. Idle between
+acquisitions, the block draws 65.8 mW against 123.1 mW
+(:doc:`integration`, "Idle power"), an analysis beyond the targets. Every
+SRAM power rests on the macro's typical-only view and is an estimate.
+
+What is open
+~~~~~~~~~~~~
+
+These points are known and stay as they are in this release. The four
+points of release 1.0 on the estimate at small roll-off, the four
+multipliers, the SRAM's typical-only view and the early Liberty views stand
+as written below.
+
+* Clock branches. Three of the 37 branches end more than 20 ps late against
+  the registers' mean after extraction at SS: spectrum banks 2 (+27.9 ps)
+  and 3 (+22.6 ps) and the store's read gate (+20.1 ps), where about 20 ps
+  was the aim. The skew keeps 29.6 ps of margin at SS. The cause is the
+  long unbuffered wire from each SRAM's tap to its gate, estimated as M5
+  without coupling at the tree stage, and the hanging target above the
+  registers' mean. A routing rule for those wires was modelled and not
+  built (``runs/pass10.rst``).
+* Surviving mutants. Mutants 7, 10 and 27 survive the bench as in release
+  1.0, with no effect at the ports, and 101 in control logic, not traced.
+  The new survivor 17 holds one bank gate's test enable at 1, which changes
+  no port; the bank gate unit bench catches it (``runs/mutants.rst``).
+* Bank gate bench. It takes the score store's scaling inputs as the spec
+  now states them. The locked store and peak search benches run at 944 ps,
+  their half period rounded to the picosecond.
+* Idle power. The analysis window is 349 core cycles, the longest the
+  workload run has between reset and the start, and the ring carries its
+  configuration frames inside it.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is commit 31a1ef9 (tag ``v1.0``), whose database was built from
+commit 2dbe19a. A fresh clone checked out at 31a1ef9 rebuilds it with the
+commands of "Rebuilding the release" below, in an empty build folder. Its
+sign-off run then differs from release 1.0's in one way only: the sign-off
+command compares the locked limits with the project's copy, and the locked
+limits now hold the power goal of 116 mW, which release 1.0's copy lacks
+and its 145.3 mW misses. Its ``lock`` and ``goals`` checks therefore fail
+against today's lock, while every figure of its database stays release
+1.0's.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the block ``zealand_cde`` as it is handed to chip integration.
 It is the blind chromatic-dispersion estimator of one receive channel, one
@@ -27,7 +204,7 @@ synchronizer has two plain flip-flops behind it (9c0e171, finding 18 of
 (006c912), a check that adds no logic.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +299,7 @@ Every slack of a path through an SRAM rests on the macro's typical-only
 timing view with a 10% derate, and is an estimate.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The build needs the tools listed in the README. The build machine has
 OpenROAD 26Q2, OpenSTA 3.1.0, Yosys 0.69 with ``read_slang``, KLayout 0.30.8,
@@ -150,7 +327,7 @@ views back as the chip will use them, as :doc:`integration` describes. The
 last is the test command that CI runs.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 These points are known and stay as they are in this release.
 

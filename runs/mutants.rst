@@ -54,3 +54,20 @@ design's for all four.
   its final value arrives one cycle later (cycle 533 of the peak search
   instead of 532). The sequencer reads it at cycle 543, and the compared
   values do not change after cycle 530.
+
+Tenth pass: a bank gate's test enable
+-------------------------------------
+
+The tenth pass's recorded run (commit ad0f259) drew the same mutants over
+the changed RTL and caught 26 of 30 (86.7%) and 19 of 20 in control logic.
+Mutants 7, 10 and 27 survive as above. In control logic mutant 101, which
+inverts the peak search's ``compare_valid``, survives where 100 did before;
+it was not traced port by port. The new survivor is 17, which holds the test enable of spectrum
+bank 0's clock gate at 1, so that bank 0's macro is clocked at every edge as
+in release 1.0. A macro with ``ce_in`` low ignores its edge, so no port of
+the locked bench can see it, as the review of the bank gates foresaw (row 33
+of ``doc/design_review.rst``). The bank gate unit bench sees it. Built with
+a copy of the spectrum store that holds bank 0's ``scan_en`` at 1, it
+reports ``edge rule 210203`` errors and ``BENCH FAIL 210254``. The sign-off
+command's mutant runs use the locked bench only, so 17 stays a survivor
+there.
