@@ -16,7 +16,7 @@ signoff/zealand_cde.toml --release`` from commit 7226656, gives
 SIGNOFF PASS with nothing pending: 31 checks pass, and ``frozen``, ``antenna`` and ``levels`` are not applicable. The main figures are those of the recorded run on the same
 database (``runs/signoff.csv``, recorded from commit ad0f259), and the
 stages are the ``pass10`` rows of ``runs/runs.csv``, each naming 42d82db.
-The release is tagged ``v1.1``. The tagged commit differs from 42d82db in
+The release is commit ed4dac6, tagged ``v1.1``. It differs from 42d82db in
 records, documents and the committed views, which are that database's, and
 in analysis scripts that no stage reads (``scripts/bank_paths``,
 ``tools/clock_drift``).

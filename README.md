@@ -20,7 +20,7 @@ layout pass, one clean rebuild of commit 42d82db (a fresh clone, an empty
 build folder, `make signoff THREADS=8 RUN=pass10`). The sign-off command's
 release run on it, `signoff run signoff/zealand_cde.toml --release` from
 commit 7226656, gives SIGNOFF PASS with nothing pending (31 checks pass), and `make readback` passes on the
-same database. Release 1.1 is tagged `v1.1`. Release
+same database. Release 1.1 is commit ed4dac6, tagged `v1.1`. Release
 1.0 is commit 31a1ef9, tagged `v1.0`, with its database built from commit
 2dbe19a (`doc/release.rst` says how to rebuild either).
 
