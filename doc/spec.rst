@@ -564,6 +564,22 @@ and the levels above the leaves. Insertion delay is at most
 pins balanced to the registers and no planned offset. ``ring_clk`` enters on
 the north edge beside the ring ports and has its own small tree.
 
+SRAM branches. Each SRAM's branch is one unbuffered wire, 20 to 90 um long,
+from its tap beside a tree buffer to its bank gate. Routed at the plain
+spacing it runs beside the other branches of the same buffer and gains most
+of its capacitance as coupling, which the tree stage's estimate (M5, no
+coupling) does not see. On the ninth and tenth passes that left the SRAMs 6 to
+28 ps late against the registers' mean after extraction. The branch nets
+therefore carry a rule of double spacing on M6 and M7, and the global route
+stage guides them onto those two layers, M6 across from the tap and M7 along
+to the gate, with a via stack at each pin. The hanging rounds take each
+SRAM's delay from its tap with M6 wires, and aim the SRAMs at the mean of all
+the domain's registers, gated ones included, 5 ps early, because extraction
+speeds the registers below a tree net by about that much more than the net
+itself. A branch within 5 ps of its aim stays where it is. The aim is every
+branch within 20 ps of the registers' mean after extraction, measured at SS
+with ``scripts/clock_branches``.
+
 Power grid
 ~~~~~~~~~~
 
@@ -571,6 +587,112 @@ M1 rails, M2 followpins, straps on M5 and M6, and M7 to M9 above, with the
 block's supply pins on M9. Each macro's M4 supply stripes are joined by M5
 straps over it. The static drop stays within 2.5% per rail, taking 3 mW per
 SRAM.
+
+Spare cells
+~~~~~~~~~~~
+
+A field of spare cells lets a late functional fix be made in the metal
+layers alone. The spares are ordinary library cells, placed and powered with
+the rest, with their inputs tied off and their outputs open. A change
+reconnects some of them with new wiring and leaves every cell, and so every
+base layer, where it was.
+
+Changes served. The field is sized for the changes that a block like this
+most often needs after tape-out, each worked out in gates:
+
+==============================================  ===============================  ===========
+change                                          logic it needs                   example
+==============================================  ===============================  ===========
+a condition gained, dropped or inverted         one AND, OR, NAND, NOR or INV    a start refused in one more state
+a register field's reset value                  one AND or OR on the flop's D    ``ratio`` reset to 0x200
+one status bit with its read-back on the ring   one flop, 2 gates to set and     a sticky refusal bit in
+                                                clear it, 1 to 3 into the read   ``REG_STATUS``
+                                                mux
+a state machine arc                             a decode of 2 to 3 gates, an     a sequencer state left early
+                                                AO or OA into each next-state    on abort
+                                                bit
+==============================================  ===============================  ===========
+
+Mix. A cluster holds the cells those changes are made of, in the design's
+own sizes: 2 ``SDFHx1`` flip-flops (the design's register, so a new bit has
+the same scan cell, setup and clock load as its neighbours), 2 ``INVx1``,
+2 ``BUFx2`` (one to drive a long connection, one for hold delay), 2
+``NAND2x1``, 2 ``NOR2x1``, 1 each of ``AND2x2``, ``OR2x2``, ``XOR2x2``,
+``AO21x1``, ``OA21x2`` and ``AO22x1`` (the 2:1 mux, with an inverter), and
+one tie-low and one tie-high cell. That is 16 logic cells and 2 ties, 2.06
+um^2. The largest case above, the status bit, takes one flop and up to six
+gates, so one cluster serves it alone and two neighbouring clusters serve
+two such changes at once. All are LVT: their leakage is small, and a change
+is not on the paths that need SLVT.
+
+Places. The core is cut into squares of about 36 um (eight columns, four
+rows) and every square that holds at least 40 registers at placement gets a
+cluster at its registers' centroid. So the clusters follow the logic: the
+datapath band between the macro rows, the east ingest region, the
+north-east with the ring node, configuration and sequencer, and the west
+with the peak search and score logic. A centroid within 12 um of an SRAM
+pin channel's mouth (where the bank gate and its tap stand), inside a
+channel, or within 10 um of the clock root at the spectrum banks' centroid
+moves to the nearest register clear of those. The two clusters nearest the
+``ring_clk`` registers also hold 2 ``SDFHx1`` on ``ring_clk``. On the tenth
+pass's placement this gives 20 clusters, 364 cells (40 of them ties) and
+42.6 um^2, 0.6% of the cell area. The farthest register from its nearest
+cluster is 33.7 um away (Manhattan), and the farthest ``ring_clk`` register
+37.9 um from a ring cluster.
+
+Timing of a change. A connection to a spare spans at most about 35 um, or
+70 um for a gate between two registers at the far ends of a cluster's
+square. At SS, 70 um of signal wire (32 ohm/um, 0.17 fF/um) driven by an x1
+gate adds about 70 ps, so a change of three gate levels over two such hops
+takes about 370 ps from clock to setup, with the uncertainty. That closes at
+943 ps wherever the path that it joins had about 150 ps of slack before.
+Control logic (sequencer, ring node, configuration, peak search) has several
+hundred picoseconds, and the ring domain runs at 10 ns. The multiplier array,
+the lane data into it and the bank read paths have under 50 ps, so a change
+there does not close with spares and needs a new base.
+
+Hold. The spare flops are balanced sinks of the register tree, so a new
+flop has the skew of its neighbours. A short path from a spare flop into a
+neighbouring register can still miss hold at FF: the mapping then puts a
+spare ``BUFx2`` on it, and the change's sign-off run times hold at every
+corner.
+
+Tie-offs and outputs. Every input of a cluster's spares goes to its own
+tie-low cell (the flops' D, SE and SI included), never to a rail, so a change
+can take the pin by moving one via and wire. Outputs stay open. The tie-high
+cell stays open too, for a change that needs a constant 1.
+
+Held in place. The spares go in right after placement, before the scan
+chains and the tree. They are FIRM, so no later legalization moves them, and
+the logic spares, ties and tie nets are dont_touch, so repair never sizes,
+buffers or removes them. The flops are left touchable, because the tree
+builder must connect their clock pins. A check stops the tree stage, each
+ECO round and the finishing stage if a spare is missing, resized, more than
+10 um from its cluster, not FIRM, untied, or driving a load, and if a flop
+is not clocked from its own domain. ``make check-spares-bad`` shows it
+failing on a database with four spares damaged.
+
+Clock and test. The spare flops hang on the register tree as ordinary
+sinks: 40 more on ``clk`` (0.7% of the tree's 5,442 sinks) and 4 on
+``ring_clk``. That costs a few leaf loads, no new branch and about
+0.05 mW of clock power at the workload (an estimate from the flop's clock
+pin energy), against the alternative of tying their clocks off, which would
+make every change that uses a flop a new unbalanced clock connection. The
+spare flops stay off the scan chains, and a change that uses one leaves that
+bit untested by scan: its D, SE and SI stay as the change wires them and it
+is listed with the change.
+
+Metal-only change. The sign-off command's ``frozen`` check calls base
+layers the cells and their places, fill included. Everything below the
+first routing layer belongs to them: wells, active, gates, contacts and the
+cells' own M1. The power grid (M1 rails, M2 followpins, M5 to M9 straps) is
+not moved either. A metal-only change may therefore alter only the signal
+wiring, on M2 to M7 with their vias down to the cells' M1 pins, and it
+touches only the nets that it changes. The change is made on the released
+database by a scripted stage: resynthesis of the changed RTL, the changed
+cones found by simulation against the released netlist, mapped onto free
+spares near their loads, and only the changed nets routed with every other
+wire held.
 
 Budgets
 -------
