@@ -26,13 +26,14 @@ $(STAMP_DIR)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan scan power_grid place check-floorplan check-floorplan-bad check-bank-gates-bad clean
+.PHONY: synth floorplan scan power_grid place spares check-floorplan check-floorplan-bad check-bank-gates-bad check-spares-bad clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
 power_grid: $(BUILD_DIR)/power_grid.odb
 place: $(BUILD_DIR)/place.odb
+spares: $(BUILD_DIR)/spares.odb
 
 $(BUILD_DIR)/synth.v: $(call stamp,flow/synthesis.tcl $(FLOW_SETUP) $(RTL_FILES) design.json)
 	mkdir -p $(BUILD_DIR)
@@ -54,6 +55,16 @@ $(BUILD_DIR)/place.odb: $(call stamp,flow/place.tcl flow/report.tcl $(FLOW_SETUP
 	openroad -no_init -exit flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (grep "^Placement check" $(BUILD_DIR)/place.log; tail -20 $(BUILD_DIR)/place.log; exit 1)
 	klayout -b -r flow/layout_image.py -rd def=$(BUILD_DIR)/place.def -rd lefs="$(LAYOUT_LEFS)" \
 	  -rd image=$(BUILD_DIR)/place.png > $(BUILD_DIR)/image.log 2>&1 || (tail -20 $(BUILD_DIR)/image.log; exit 1)
+
+# Spare cells for metal-only changes, in clusters among the placed registers
+$(BUILD_DIR)/spares.odb: $(call stamp,flow/spares.tcl flow/spare_check.tcl $(FLOW_SETUP)) $(BUILD_DIR)/place.odb
+	openroad -no_init -exit flow/spares.tcl > $(BUILD_DIR)/spares.log 2>&1 || (grep -E "^(Spare|Error)" $(BUILD_DIR)/spares.log; tail -20 $(BUILD_DIR)/spares.log; exit 1)
+	grep -E "^(Spare field|Spare check|reach)" $(BUILD_DIR)/spares.log
+
+# The spare check on the spare stage's database with four spares damaged in
+# the session: one removed, one resized, one moved 20 um and one given a load.
+check-spares-bad: $(BUILD_DIR)/spares.odb
+	! SPARES_DB=$(BUILD_DIR)/spares.odb SPARES_DAMAGE=1 openroad -no_init -exit flow/check_spares.tcl
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	openroad -no_init -exit flow/check_floorplan.tcl

@@ -31,11 +31,11 @@ finish: $(BUILD_DIR)/final.gds
 views: $(foreach corner,slow typical fast,$(VIEW_DIR)/zealand_cde_$(corner).lib) \
   $(VIEW_DIR)/zealand_cde_func.sdc $(VIEW_DIR)/zealand_cde_shift.sdc
 
-$(BUILD_DIR)/stitch.odb: $(call stamp,flow/scan_stitch.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/place.odb
+$(BUILD_DIR)/stitch.odb: $(call stamp,flow/scan_stitch.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/spares.odb
 	$(call run_stage,flow/scan_stitch.tcl,$(THREADS),stitch)
 	grep -E "^Scan chain" $(BUILD_DIR)/stitch.log
 
-$(BUILD_DIR)/cts.odb: $(call stamp,flow/cts.tcl flow/clock_report.tcl flow/bank_gates.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/stitch.odb
+$(BUILD_DIR)/cts.odb: $(call stamp,flow/cts.tcl flow/clock_report.tcl flow/bank_gates.tcl flow/spare_check.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/stitch.odb
 	$(call run_stage,flow/cts.tcl,$(THREADS),cts)
 	grep -E "^(Clock|Run record)" $(BUILD_DIR)/cts.log
 
@@ -48,12 +48,12 @@ $(BUILD_DIR)/route.odb: $(call stamp,flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FIL
 	grep -E "^(Detailed route|Run record)" $(BUILD_DIR)/route.log
 
 # Timing repair on the extracted routed database in two rounds, with the repaired nets routed again
-$(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl flow/bank_gates.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl flow/bank_gates.tcl flow/spare_check.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
 	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco_1,ECO_ROUND=1)
 	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco,ECO_ROUND=2)
 	grep -h -E "^(ECO|Run record)" $(BUILD_DIR)/eco_1.log $(BUILD_DIR)/eco.log
 
-$(BUILD_DIR)/final.gds: $(call stamp,flow/finish.tcl flow/layout_image.py $(FLOW_SETUP)) $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/final.gds: $(call stamp,flow/finish.tcl flow/layout_image.py flow/spare_check.tcl $(FLOW_SETUP)) $(BUILD_DIR)/eco.odb
 	$(call run_stage,flow/finish.tcl,$(THREADS),finish)
 	klayout -b -r flow/layout_image.py -rd def=$(BUILD_DIR)/final.def -rd lefs="$(IMAGE_LEFS)" \
 	  -rd image=runs/final.png > $(BUILD_DIR)/final_image.log 2>&1 || { tail -n 20 $(BUILD_DIR)/final_image.log; exit 1; }

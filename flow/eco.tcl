@@ -99,6 +99,8 @@ if {$far_sinks > 0} {
 # Bank gates
 source flow/bank_gates.tcl
 check_bank_gates $block 50.0
+source flow/spare_check.tcl
+check_spares $block {}
 
 # Slew comes first: on the seventh pass one write-data net from an SDFHx2
 # to the banks' buffers reached 356 ps against the 320 ps limit once routed.

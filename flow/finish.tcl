@@ -20,6 +20,20 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Spare field, and its list for metal-only changes
+source flow/spare_check.tcl
+check_spares $block {}
+set dbu [$block getDbUnitsPerMicron]
+set channel [open $build_dir/spares.csv w]
+puts $channel "name,master,x_um,y_um,cluster"
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} continue
+  lassign [$inst getLocation] x y
+  puts $channel [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $cluster]
+}
+close $channel
+
 # Final database, DEF and netlist
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Test command: model, bench, coverage and mutants, unit and four-state benches, sizing rule, flow to placement, early sign-off, floorplan check
+# Test command: model, bench, coverage and mutants, unit and four-state benches, sizing rule, flow to placement, early sign-off, floorplan and spare checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,6 +65,8 @@ step place place_finished
 step early signoff run signoff/zealand_cde.toml --early build/zealand_cde/place.odb -j "$threads" --out build/ci/early
 step floorplan make check-floorplan
 step_rejects floorplan_bad make check-floorplan-bad
+step spares make spares THREADS="$threads"
+step_rejects spares_bad make check-spares-bad
 
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
