@@ -285,7 +285,7 @@ proc tree_below {net} {
   return $found
 }
 
-proc mean_register_arrival {net} {
+proc register_arrivals {net} {
   set sum 0.0
   set count 0
   dict for {tree_net time} [tree_below $net] {
@@ -296,6 +296,11 @@ proc mean_register_arrival {net} {
       }
     }
   }
+  return [list $sum $count]
+}
+
+proc mean_register_arrival {net} {
+  lassign [register_arrivals $net] sum count
   return [expr {$sum / $count}]
 }
 
@@ -464,17 +469,57 @@ proc sink_arrival {sink} {
 # saves the root buffer and the top of the register tree. On the seventh pass
 # the multiplier gate (1,504 registers) took the trunk, and the target fell
 # from 374 to 341 ps.
+#
+# The SRAM branch wires are routed on M6 and M7 with double spacing, so each
+# SRAM's delay from its tap is taken with M6 wires in place of the M5
+# estimate. On the ninth and tenth passes the M5 estimate put the branches up
+# to 6 ps early against extraction. The SRAMs aim at the mean of all the
+# domain's registers, gated ones included, less the 5 ps by which extraction
+# speeds the registers below a tree net more than the net itself.
+set sram_lead 5.0
+set sram_tolerance 5.0
+
+proc branch_corrections {drivers} {
+  set corrections {}
+  foreach layer {M6 M5} {
+    set_wire_rc -clock -layer $layer
+    estimate_parasitics -placement
+    dict for {sink driver} $drivers {
+      if {![[$sink getMaster] isBlock]} continue
+      dict lappend corrections $sink [expr {[sink_arrival $sink] - [arrival [$driver findITerm A]]}]
+    }
+  }
+  dict for {sink delays} $corrections {
+    dict set corrections $sink [expr {[lindex $delays 0] - [lindex $delays 1]}]
+  }
+  return $corrections
+}
+
 proc hang_sinks {clock root_net drivers round} {
+  set corrections [branch_corrections $drivers]
   set nets [tree_below $root_net]
   set heads [concat [list $root_net] [dict get $::taps $clock]]
   foreach tap [dict get $::taps $clock] {
     dict set nets $tap [arrival [$tap getFirstOutput]]
   }
-  set registers [mean_register_arrival $root_net]
+  lassign [register_arrivals $root_net] sum count
+  set registers [expr {$sum / $count}]
+  dict for {sink driver} $drivers {
+    if {[[$sink getMaster] isBlock]} continue
+    lassign [register_arrivals [[$sink findITerm GCLK] getNet]] gated_sum gated_count
+    set sum [expr {$sum + $gated_sum}]
+    incr count $gated_count
+  }
+  set all_registers [expr {$sum / $count}]
   set delays {}
   set target $registers
   dict for {sink driver} $drivers {
     set delay [expr {[sink_arrival $sink] - [arrival [$driver findITerm A]]}]
+    if {[dict exists $corrections $sink]} {
+      set delay [expr {$delay + [dict get $corrections $sink]}]
+      dict set delays $sink $delay
+      continue
+    }
     dict set delays $sink $delay
     set reach [distance [$driver getLocation] [sink_place $sink]]
     set earliest ""
@@ -487,19 +532,26 @@ proc hang_sinks {clock root_net drivers round} {
     }
     set target [expr {max($target, $earliest)}]
   }
+  set sram_aim [expr {$all_registers - $::sram_lead}]
   set worst 0.0
   dict for {sink delay} $delays {
     set driver [dict get $drivers $sink]
     set input [$driver findITerm A]
-    set now [expr {[arrival $input] + $delay - $target}]
+    set aim $target
+    set tolerance 8.0
+    if {[[$sink getMaster] isBlock]} {
+      set aim $sram_aim
+      set tolerance $::sram_tolerance
+    }
+    set now [expr {[arrival $input] + $delay - $aim}]
     set worst [expr {max($worst, abs($now))}]
-    if {$round > 1 && abs($now) <= 8.0} continue
+    if {$round > 1 && abs($now) <= $tolerance} continue
     set reach [distance [$driver getLocation] [sink_place $sink]]
     set best ""
     dict for {net time} $nets {
       set place [[[$net getFirstOutput] getInst] getLocation]
       set span [distance $place [sink_place $sink]]
-      set off [expr {$time + $delay + 0.3 * ($span - $reach) - $target}]
+      set off [expr {$time + $delay + 0.3 * ($span - $reach) - $aim}]
       set cost [expr {abs($off) + 0.05 * $span}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -514,8 +566,8 @@ proc hang_sinks {clock root_net drivers round} {
     $input connect $best
     $driver setLocation {*}$best_place
   }
-  puts [format "Clock sinks %s, round %d: registers at %.1f ps, target %.1f ps, gates and SRAMs up to %.1f ps off" \
-    $clock $round $registers $target $worst]
+  puts [format "Clock sinks %s, round %d: registers at %.1f ps (%.1f ps with the gated ones), target %.1f ps, SRAM aim %.1f ps, gates and SRAMs up to %.1f ps off" \
+    $clock $round $registers $all_registers $target $sram_aim $worst]
   return [list [expr {$target - $registers}] $worst]
 }
 
@@ -594,9 +646,25 @@ report_tree "after repair"
 create_ndr -name clock_trunk -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
+# SRAM branch rule
+# Each SRAM's branch is one long unbuffered wire from its tap to its bank
+# gate. Routed at plain spacing beside the other branches from the same tree
+# buffer, it gained most of its capacitance as coupling (12.9 of 15.8 fF on
+# bank 8's 60.8 um on the ninth pass). Double spacing on M6 and M7 takes about
+# half of that away, and the global route stage keeps the branches on those
+# layers.
+create_ndr -name clock_branch -width {M6 0.032 M7 0.032} -spacing {M6 0.064 M7 0.064}
+foreach net [$block getNets] {
+  if {[string match clock_branch_* [$net getName]]} {
+    assign_ndr -ndr clock_branch -net [$net getName]
+  }
+}
+
 # Bank gates after the repairs
 source flow/bank_gates.tcl
 check_bank_gates $block 50.0
+source flow/spare_check.tcl
+check_spares $block {}
 
 # Far sinks after the repairs
 # The ECO stage stops the build on a sink more than 30 um from its leaf; the

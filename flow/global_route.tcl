@@ -77,6 +77,100 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_hold
 estimate_parasitics -global_routing
 check_placement
 
+# SRAM branches on M6 and M7
+# The router counts a net into a clock gate as a leaf and gives it the signal
+# layers, so on the tenth pass some branches ran mostly on M4 and M5. Each
+# branch's guides are replaced by a via stack at both pins, M6 across from
+# the tap and M7 along to the bank gate. The guides inside the pins' own
+# cells stay, for the router's pin access.
+set tech [[ord::get_db] getTech]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+
+proc gcell_span {coords index} {
+  set low [lindex $coords $index]
+  set high [expr {$index + 1 < [llength $coords] ? [lindex $coords [expr {$index + 1}]] : ""}]
+  return [list $low $high]
+}
+
+proc gcell_box {x_low x_high y_low y_high} {
+  lassign [gcell_span $::grid_x $x_low] left -
+  lassign [gcell_span $::grid_x $x_high] - right
+  lassign [gcell_span $::grid_y $y_low] bottom -
+  lassign [gcell_span $::grid_y $y_high] - top
+  if {$right eq ""} { set right [$::die xMax] }
+  if {$top eq ""} { set top [$::die yMax] }
+  return [odb::new_Rect $left $bottom $right $top]
+}
+
+proc pin_gcell {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [list [lsearch -sorted -integer -bisect $::grid_x $x] [lsearch -sorted -integer -bisect $::grid_y $y]]
+}
+
+set stack_layers [lmap name {M2 M3 M4 M5 M6 M7} { $tech findLayer $name }]
+set branches 0
+foreach net [$block getNets] {
+  if {![string match clock_branch_* [$net getName]]} continue
+  set ends {}
+  foreach iterm [$net getITerms] {
+    lappend ends [pin_gcell $iterm]
+  }
+  if {[llength $ends] != 2} {
+    error "[$net getName] has [llength $ends] pins, not a tap and a bank gate"
+  }
+  lassign [pin_gcell [$net getFirstOutput]] tap_x tap_y
+  foreach end $ends {
+    if {$end ne [list $tap_x $tap_y]} {
+      lassign $end gate_x gate_y
+    }
+  }
+  if {![info exists gate_x]} {
+    lassign [lindex $ends 1] gate_x gate_y
+  }
+
+  set kept {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach end $ends {
+      set cell [gcell_box {*}[lindex $end 0] {*}[lindex $end 0] {*}[lindex $end 1] {*}[lindex $end 1]]
+      if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax] && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+        lappend kept [list [$guide getLayer] [$guide getViaLayer] [odb::new_Rect \
+          [expr {max([$box xMin], [$cell xMin])}] [expr {max([$box yMin], [$cell yMin])}] \
+          [expr {min([$box xMax], [$cell xMax])}] [expr {min([$box yMax], [$cell yMax])}]]]
+        break
+      }
+    }
+  }
+  $net clearGuides
+  foreach guide $kept {
+    odb::dbGuide_create $net {*}$guide 0
+  }
+  foreach end $ends {
+    lassign $end x y
+    set cell [gcell_box $x $x $y $y]
+    foreach lower [lrange $stack_layers 0 end-1] upper [lrange $stack_layers 1 end] {
+      odb::dbGuide_create $net $lower $upper $cell 0
+    }
+    odb::dbGuide_create $net [lindex $stack_layers end] [lindex $stack_layers end] $cell 0
+  }
+  set m6 [lindex $stack_layers 4]
+  set m7 [lindex $stack_layers 5]
+  odb::dbGuide_create $net $m6 $m6 [gcell_box [expr {min($tap_x, $gate_x)}] [expr {max($tap_x, $gate_x)}] $tap_y $tap_y] 0
+  odb::dbGuide_create $net $m6 $m7 [gcell_box $gate_x $gate_x $tap_y $tap_y] 0
+  odb::dbGuide_create $net $m7 $m7 [gcell_box $gate_x $gate_x [expr {min($tap_y, $gate_y)}] [expr {max($tap_y, $gate_y)}]] 0
+  unset gate_x gate_y
+  incr branches
+}
+puts "SRAM branches guided on M6 and M7: $branches"
+if {$branches != 20} {
+  error "expected 20 SRAM clock branches, found $branches"
+}
+
 # Antennas
 # The ASAP7 technology LEF has no antenna rules and the kit no diode, so there
 # is nothing to repair. The check is run to show that.
