@@ -564,15 +564,16 @@ and the levels above the leaves. Insertion delay is at most
 pins balanced to the registers and no planned offset. ``ring_clk`` enters on
 the north edge beside the ring ports and has its own small tree.
 
-SRAM branches. Each SRAM's branch is one unbuffered wire, 20 to 90 um long,
-from its tap beside a tree buffer to its bank gate. Routed at the plain
+SRAM branches. Each SRAM's branch is one unbuffered wire, 5 to 230 um long
+on the tenth pass, from its tap beside a tree buffer to its bank gate. Routed at the plain
 spacing it runs beside the other branches of the same buffer and gains most
 of its capacitance as coupling, which the tree stage's estimate (M5, no
 coupling) does not see. On the ninth and tenth passes that left the SRAMs 6 to
 28 ps late against the registers' mean after extraction. The branch nets
 therefore carry a rule of double spacing on M6 and M7, and the global route
 stage guides them onto those two layers, M6 across from the tap and M7 along
-to the gate, with a via stack at each pin. The hanging rounds take each
+to the gate in runs three routing cells wide (so that a pair of grid straps
+can't cover the whole guide), with a via stack at each pin. The hanging rounds take each
 SRAM's delay from its tap with M6 wires, and aim the SRAMs at the mean of all
 the domain's registers, gated ones included, 5 ps early, because extraction
 speeds the registers below a tree net by about that much more than the net

@@ -82,7 +82,10 @@ check_placement
 # layers, so on the tenth pass some branches ran mostly on M4 and M5. Each
 # branch's guides are replaced by a via stack at both pins, M6 across from
 # the tap and M7 along to the bank gate. The guides inside the pins' own
-# cells stay, for the router's pin access.
+# cells stay, for the router's pin access. The M6 and M7 runs are three
+# cells wide, because a pair of grid straps covers a whole cell (0.67 um of
+# M6 every 5.4 um, 1.28 um of M7 every 10.8 um), and the router left a
+# one-cell guide for M4 where it met one.
 set tech [[ord::get_db] getTech]
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
@@ -160,9 +163,17 @@ foreach net [$block getNets] {
   }
   set m6 [lindex $stack_layers 4]
   set m7 [lindex $stack_layers 5]
-  odb::dbGuide_create $net $m6 $m6 [gcell_box [expr {min($tap_x, $gate_x)}] [expr {max($tap_x, $gate_x)}] $tap_y $tap_y] 0
-  odb::dbGuide_create $net $m6 $m7 [gcell_box $gate_x $gate_x $tap_y $tap_y] 0
-  odb::dbGuide_create $net $m7 $m7 [gcell_box $gate_x $gate_x [expr {min($tap_y, $gate_y)}] [expr {max($tap_y, $gate_y)}]] 0
+  set west [expr {max(0, min($tap_x, $gate_x) - 1)}]
+  set east [expr {min([llength $grid_x] - 1, max($tap_x, $gate_x) + 1)}]
+  set south [expr {max(0, min($tap_y, $gate_y) - 1)}]
+  set north [expr {min([llength $grid_y] - 1, max($tap_y, $gate_y) + 1)}]
+  set row_low [expr {max(0, $tap_y - 1)}]
+  set row_high [expr {min([llength $grid_y] - 1, $tap_y + 1)}]
+  set column_low [expr {max(0, $gate_x - 1)}]
+  set column_high [expr {min([llength $grid_x] - 1, $gate_x + 1)}]
+  odb::dbGuide_create $net $m6 $m6 [gcell_box $west $east $row_low $row_high] 0
+  odb::dbGuide_create $net $m6 $m7 [gcell_box $column_low $column_high $row_low $row_high] 0
+  odb::dbGuide_create $net $m7 $m7 [gcell_box $column_low $column_high $south $north] 0
   unset gate_x gate_y
   incr branches
 }
