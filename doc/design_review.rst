@@ -369,3 +369,162 @@ off the gates. The runs named here are those of the tenth layout pass
      - The plan names the workload behind the 25% figure.
      - sign-off power check on the tenth pass, by group and by macro, in
        ``runs/pass10.rst``.
+
+Review of the spare field and the SRAM branch rule
+--------------------------------------------------
+
+The plan for the spare cells and the SRAM branch rule (:doc:`spec`, "Spare
+cells" and the paragraph "SRAM branches" under "Clock tree") was read
+against the requirements alone, before the eleventh pass. It was worked
+through three concrete changes (one near the east edge, one in the
+multiplier array, one in the ring domain), with the timing of the tenth
+pass's database at SS and FF and, for the east-edge change, a spare gate
+wired in by estimate. The plan was then fixed as below. The rows name the
+run that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - East edge change. A condition gained on ``smp_valid`` reaches the
+       beat counter 170 um west and the beat gate's enable, with 32.6 ps,
+       38.4 ps and 110.9 ps of slack at SS on the tenth pass and 425 ps of
+       the period outside the block. With a spare AND2x2 wired in, the worst
+       path reads +0.9 ps from the nearest cluster and -8.5 ps from the
+       next; an AO21x1 reads -19 to -23 ps. The plan counted ingest as
+       served.
+     - serious
+     - The plan names the ``smp_valid`` and ``smp_last`` cone among the
+       paths where a change needs a new base, and the change stage judges
+       each change by its endpoints' slack in the released database.
+     - timing of the change's sign-off run; the east-edge case stays a
+       known limit of the field.
+   * - 37
+     - Hold at the east edge. A new flop fed straight from an ``smp_*`` port
+       is clocked up to 35 ps after the port's reference register; the
+       tenth pass needed 43 ps of hold buffers on ``smp_data[78]``. A
+       cluster had two BUFx2.
+     - minor
+     - Three BUFx2 a cluster, and the plan's hold paragraph counts up to
+       three for a flop fed from a port.
+     - hold at FF in the change's sign-off run.
+   * - 38
+     - Slack rule. The plan said a change closes where the path had about
+       150 ps of slack, and that control logic has several hundred. Joined
+       to an existing path, two levels over two 70 um hops add about
+       245 ps, and the score store (23.2 ps), divider (36.1 ps), peak search
+       (37.4 ps) and ingest have endpoints well under 150 ps.
+     - serious
+     - The plan states the added delay (about 35 ps a level and 1 ps a um
+       of detour at SS), names the units that have room and those that
+       don't, and lets the change stage read endpoint slack.
+     - timing of the change's sign-off run (``runs/eco_rehearsal.rst``).
+   * - 39
+     - Multiplier change. A saturation on a product has 31.7 to 65 ps of
+       slack and takes 20 to 30 gates a word. The plan sends it to a new
+       base.
+     - holds
+     - None.
+     - timing of the tenth pass at SS (multiplier endpoints from +6.3 ps).
+   * - 40
+     - Where the datapath is. The floorplan put the multipliers at the
+       spectrum banks' centroid, but the placer puts their registers at x =
+       228 to 258 um. The plan also listed the bank read among the tight
+       paths, where it has +392.6 ps.
+     - minor
+     - The floorplan describes the multipliers as placed, and the bank read
+       is listed among the paths with room.
+     - ``scripts/bank_paths`` and the placed database of each pass.
+   * - 41
+     - Ring change. A sticky status bit takes a ring_clk spare flop (5.8 um
+       from ``refused``), two gates to set and clear it and two into the
+       read mux. Every ring_clk path has at least 4,158 ps of setup slack
+       at SS and hold at FF is +44.9 ps at ``refused``.
+     - holds
+     - None.
+     - the rehearsed change and its sign-off run.
+   * - 42
+     - Status bit from the core. A bit set in the core domain must cross as
+       ``frame_error`` does: one core flop and a two-flop synchronizer on
+       ring_clk. The field had four ring flops, enough for two such bits.
+     - minor
+     - Four ring flops in each of the two ring clusters (eight), and the
+       class counts three flops. The change names its new crossing in its
+       sign-off configuration.
+     - ``spares.txt`` of the spare stage; the crossing check of such a
+       change.
+   * - 43
+     - State machine arc. With a 4-bit binary state, an arc's decode takes
+       up to 7 gates, and an arc into a timed state also loads
+       ``wait_count`` (14 bits): about 18 gates for ``COARSE`` to
+       ``SCORE_TAIL``. That took every AND, OR, AO and OA of the three
+       north-east clusters, leaving none for a second change there.
+     - serious
+     - Two of each of AND2, OR2, AO21 and OA21 a cluster, and five clusters
+       in the north-east within 35 um of the sequencer, so one arc takes
+       about two of them.
+     - ``spares.txt`` of the spare stage; a trial mapping of such an arc is
+       not run.
+   * - 44
+     - Reset value. ``ratio`` from 0x180 to 0x200 flips three bits and
+       takes three gates, not one.
+     - minor
+     - The class counts one gate for each changed bit.
+     - none needed.
+   * - 45
+     - Spread. Counting every register gave five clusters to squares of
+       multiplier registers, where no change closes, and one to the
+       north-east square with 717 registers.
+     - minor
+     - The multipliers' registers are left out of the count, and a square
+       gets one cluster for each 250 of the rest: 25 clusters, five of them
+       in the north-east.
+     - ``spares.txt`` of the spare stage on each pass.
+   * - 46
+     - Spare flops on the tree. Some clusters stand 35 to 85 um from the
+       nearest ungated tree buffer, so their flops need leaves of their
+       own; the plan said no new branch.
+     - minor
+     - The plan counts the leaves that the far-sink rule adds for them, and
+       the multipliers' squares, the farthest from the ungated tree, no
+       longer get clusters.
+     - ``scripts/clock_tree`` of the eleventh pass.
+   * - 47
+     - Taps. The channel-mouth keep-out covers the bank gates, but a tap
+       stands beside a tree buffer, and on the tenth pass eleven taps stood
+       9 to 11 um from one cluster's centre.
+     - minor
+     - The plan says that taps and tree buffers are legalized around the
+       FIRM spares. The hanging rounds time each tap where it lands.
+     - the tree stage's log of the eleventh pass.
+   * - 48
+     - Scan after a change. A used spare flop stays off the chains, so the
+       changed design loses full scan for that bit.
+     - minor
+     - The plan says so, and gives the metal-only remedy: the change
+       stitches the flop into the nearest chain of its domain (two more
+       nets). The rehearsal does not, and lists it.
+     - ``runs/eco_rehearsal.rst``.
+   * - 49
+     - Branch lengths. The branches run 5.4 to 226.1 um routed, not 20 to
+       90 um, most already partly on M6 and M7, and the M6 estimate had been
+       checked on 60 to 85 um branches only, while a wire's delay grows
+       with the square of its length.
+     - minor
+     - The plan gives the measured range, and the hanging rounds take each
+       SRAM's slope from its own M6 branch delay.
+     - ``scripts/clock_branches`` and ``tools/clock_drift`` on the eleventh
+       pass.
+   * - 50
+     - Aim budget. The 5 ps tolerance, up to 5 ps of common drift left
+       over and 2 ps of estimate leave about 8 ps for the branch scatter,
+       which was 5.5 ps (one standard deviation) at plain spacing.
+     - minor
+     - The plan states the budget and that the aim is measured.
+     - ``scripts/clock_branches`` after extraction on the eleventh pass.

@@ -525,9 +525,11 @@ The macros stand upright, pins on one 42 um edge on M4, in a south row and a
 north row flush with the core edges. Each row holds, from the west, two score
 banks and then eight spectrum banks, in facing pairs (R0 and MY) that share a
 pin channel of about 10 um and stand back to back with the next pair. The band
-between the rows, about 55 um high, holds the datapath. The crossbars, lanes
-and multipliers sit at the centroid of the sixteen spectrum banks, so the
-farthest macro pin is about 140 um away (Manhattan). The trial accumulators,
+between the rows, about 55 um high, holds the datapath. The crossbars and
+lanes sit at the centroid of the sixteen spectrum banks, so the farthest
+macro pin is about 140 um away (Manhattan). The placer puts the multipliers
+further east, between the lanes and ingest (their registers' means at x =
+228 to 258 um on the tenth pass). The trial accumulators,
 peak search and score logic sit west, next to the score banks. Ingest sits
 east, with its input registers about 60 um inside the east edge. The ring
 node, configuration, status, estimate registers and scan ports sit in the
@@ -579,7 +581,11 @@ the domain's registers, gated ones included, 5 ps early, because extraction
 speeds the registers below a tree net by about that much more than the net
 itself. A branch within 5 ps of its aim stays where it is. The aim is every
 branch within 20 ps of the registers' mean after extraction, measured at SS
-with ``scripts/clock_branches``.
+with ``scripts/clock_branches``. Of those 20 ps the tolerance takes 5, the
+part of the common drift that the lead does not cover about 5, and the
+branches' own scatter after routing (5.5 ps standard deviation at plain
+spacing on the ninth pass) most of the rest, so the aim has little margin
+and is measured, not assumed.
 
 Power grid
 ~~~~~~~~~~
@@ -599,64 +605,78 @@ reconnects some of them with new wiring and leaves every cell, and so every
 base layer, where it was.
 
 Changes served. The field is sized for the changes that a block like this
-most often needs after tape-out, each worked out in gates:
+most often needs after tape-out. Each is counted in the cells it takes:
 
-==============================================  ===============================  ===========
-change                                          logic it needs                   example
-==============================================  ===============================  ===========
-a condition gained, dropped or inverted         one AND, OR, NAND, NOR or INV    a start refused in one more state
-a register field's reset value                  one AND or OR on the flop's D    ``ratio`` reset to 0x200
-one status bit with its read-back on the ring   one flop, 2 gates to set and     a sticky refusal bit in
-                                                clear it, 1 to 3 into the read   ``REG_STATUS``
+==============================================  ==============================  ======================================
+change                                          cells it takes                  example
+==============================================  ==============================  ======================================
+a condition gained, dropped or inverted         1 or 2 gates                    a start refused in one more state
+a register field's reset value                  1 gate for each bit that        ``ratio`` reset from 0x180 to 0x200:
+                                                changes                         3 gates (bits 7, 8 and 9)
+a status bit from a ring event, read back       1 ring flop, 2 gates to set     a sticky refusal bit in
+on the ring                                     and clear it, 2 into the read   ``REG_STATUS``
                                                 mux
-a state machine arc                             a decode of 2 to 3 gates, an     a sequencer state left early
-                                                AO or OA into each next-state    on abort
-                                                bit
-==============================================  ===============================  ===========
+a status bit from a core event                  1 core flop, a two-flop         a sticky overrun bit from the
+                                                synchronizer on ``ring_clk``,   sequencer
+                                                4 gates
+a state machine arc                             the decode (up to 7 gates for   ``COARSE`` left early for
+                                                the 4-bit sequencer state),     ``SCORE_TAIL``: about 18 gates
+                                                the next-state bits, and the
+                                                loads of the timers it starts
+==============================================  ==============================  ======================================
 
 Mix. A cluster holds the cells those changes are made of, in the design's
 own sizes: 2 ``SDFHx1`` flip-flops (the design's register, so a new bit has
 the same scan cell, setup and clock load as its neighbours), 2 ``INVx1``,
-2 ``BUFx2`` (one to drive a long connection, one for hold delay), 2
-``NAND2x1``, 2 ``NOR2x1``, 1 each of ``AND2x2``, ``OR2x2``, ``XOR2x2``,
-``AO21x1``, ``OA21x2`` and ``AO22x1`` (the 2:1 mux, with an inverter), and
-one tie-low and one tie-high cell. That is 16 logic cells and 2 ties, 2.06
-um^2. The largest case above, the status bit, takes one flop and up to six
-gates, so one cluster serves it alone and two neighbouring clusters serve
-two such changes at once. All are LVT: their leakage is small, and a change
-is not on the paths that need SLVT.
+3 ``BUFx2`` (for drive over a long connection and for hold delay), 2 each of
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1`` and ``OA21x2``,
+one ``XOR2x2`` and one ``AO22x1`` (the 2:1 mux, with an inverter), and one
+tie-low and one tie-high cell. That is 21 logic cells and 2 ties, 2.49
+um^2. The two clusters nearest the ``ring_clk`` registers also hold 4
+``SDFHx1`` on ``ring_clk``, so the field takes four status bits from core
+events. All spares are LVT: their leakage is small, and an SLVT spare would
+gain only about 15% of a gate delay.
 
 Places. The core is cut into squares of about 36 um (eight columns, four
-rows) and every square that holds at least 40 registers at placement gets a
-cluster at its registers' centroid. So the clusters follow the logic: the
-datapath band between the macro rows, the east ingest region, the
-north-east with the ring node, configuration and sequencer, and the west
-with the peak search and score logic. A centroid within 12 um of an SRAM
-pin channel's mouth (where the bank gate and its tap stand), inside a
-channel, or within 10 um of the clock root at the spectrum banks' centroid
-moves to the nearest register clear of those. The two clusters nearest the
-``ring_clk`` registers also hold 2 ``SDFHx1`` on ``ring_clk``. On the tenth
-pass's placement this gives 20 clusters, 364 cells (40 of them ties) and
-42.6 um^2, 0.6% of the cell area. The farthest register from its nearest
-cluster is 33.7 um away (Manhattan), and the farthest ``ring_clk`` register
-37.9 um from a ring cluster.
+rows). The multipliers' 1,504 registers are left out of the count, since no
+change closes there. Every square that holds at least 40 of the other
+registers at placement gets one cluster for each 250 of them, each at the
+centroid of an equal share of them along x. So the clusters follow the
+control logic and its density: the datapath band between the macro rows,
+ingest in the east, the north-east with the ring node, configuration and
+sequencer (five clusters within 35 um), and the west with the peak search
+and score logic. A centroid
+within 12 um of an SRAM pin channel's mouth (where the bank gate and its tap
+stand), inside or beside a macro row, or within 10 um of the clock root at
+the spectrum banks' centroid moves to the nearest register of its share
+clear of those. On the tenth pass's placement this gives 25 clusters, 583
+cells (50 of them ties) and 65.2 um^2, 0.9% of the cell area. The farthest
+register outside the multipliers is 27.2 um from its nearest cluster
+(Manhattan), and the farthest ``ring_clk`` register 40.3 um from a ring
+cluster. A state machine arc of about 18 gates takes most of the AND, OR,
+AO and OA cells of two north-east clusters, and leaves three more there for
+a second change.
 
-Timing of a change. A connection to a spare spans at most about 35 um, or
-70 um for a gate between two registers at the far ends of a cluster's
-square. At SS, 70 um of signal wire (32 ohm/um, 0.17 fF/um) driven by an x1
-gate adds about 70 ps, so a change of three gate levels over two such hops
-takes about 370 ps from clock to setup, with the uncertainty. That closes at
-943 ps wherever the path that it joins had about 150 ps of slack before.
-Control logic (sequencer, ring node, configuration, peak search) has several
-hundred picoseconds, and the ring domain runs at 10 ns. The multiplier array,
-the lane data into it and the bank read paths have under 50 ps, so a change
-there does not close with spares and needs a new base.
+Timing of a change. Joined to an existing path, a change adds its own cells
+and wire: about 35 ps a gate level and about 1 ps for each um of detour at
+SS, so two levels over a 35 um detour to a cluster and back add about
+140 ps. It closes at 943 ps where the endpoint has more slack than that in
+the released database, and the change stage reads that slack, not a list of
+units. On the tenth pass most of the ring domain (4 ns of slack and more),
+the configuration, the sequencer's decisions and the bank reads (+392 ps)
+have room. These do not: the multipliers and the lane data into them (under
+70 ps, and a saturation there would take 20 to 30 gates a word), the
+``smp_valid`` and ``smp_last`` cone through ingest to the beat counter and
+the beat gate (33 to 111 ps, with 425 ps of the period outside the block),
+and the endpoints of the score store, the ratio divider and the peak search
+that have 23 to 40 ps. A change there needs a new base.
 
-Hold. The spare flops are balanced sinks of the register tree, so a new
-flop has the skew of its neighbours. A short path from a spare flop into a
-neighbouring register can still miss hold at FF: the mapping then puts a
-spare ``BUFx2`` on it, and the change's sign-off run times hold at every
-corner.
+Hold. The spare flops are sinks of the register tree, so a new flop has the
+skew of its neighbours. A short path into a new flop, from a port or a
+neighbouring register, can still miss hold at FF. The change stage then
+puts spare ``BUFx2`` on it: a flop fed from an ``smp_*`` port takes up to
+three, as ``smp_data[78]`` took 43 ps of hold buffers on the tenth pass. The
+change's sign-off run times hold at every corner.
 
 Tie-offs and outputs. Every input of a cluster's spares goes to its own
 tie-low cell (the flops' D, SE and SI included), never to a rail, so a change
@@ -667,21 +687,25 @@ Held in place. The spares go in right after placement, before the scan
 chains and the tree. They are FIRM, so no later legalization moves them, and
 the logic spares, ties and tie nets are dont_touch, so repair never sizes,
 buffers or removes them. The flops are left touchable, because the tree
-builder must connect their clock pins. A check stops the tree stage, each
-ECO round and the finishing stage if a spare is missing, resized, more than
-10 um from its cluster, not FIRM, untied, or driving a load, and if a flop
-is not clocked from its own domain. ``make check-spares-bad`` shows it
-failing on a database with four spares damaged.
+builder must connect their clock pins. Tree buffers and taps placed later
+are legalized around the spares, and some stand beside a cluster. A check
+stops the tree stage, each ECO round and the finishing stage if a spare is
+missing, resized, more than 10 um from its cluster, not FIRM, untied, or
+driving a load, and if a flop is not clocked from its own domain.
+``make check-spares-bad`` shows it failing on a database with four spares
+damaged.
 
 Clock and test. The spare flops hang on the register tree as ordinary
-sinks: 40 more on ``clk`` (0.7% of the tree's 5,442 sinks) and 4 on
-``ring_clk``. That costs a few leaf loads, no new branch and about
-0.05 mW of clock power at the workload (an estimate from the flop's clock
-pin energy), against the alternative of tying their clocks off, which would
-make every change that uses a flop a new unbalanced clock connection. The
-spare flops stay off the scan chains, and a change that uses one leaves that
-bit untested by scan: its D, SE and SI stay as the change wires them and it
-is listed with the change.
+sinks: 50 more on ``clk`` (0.9% of its sinks) and 8 on ``ring_clk``. Spare
+flops away from other registers get a leaf of their own from the tree
+stage's far-sink rule, so the field costs a few leaves and about 0.1 mW of
+clock power at the workload (an estimate from the flop's clock pin energy).
+Tying their clocks off instead would make every change that uses a flop a
+new, unbalanced clock connection. The spare flops stay off the scan chains.
+A change that uses one leaves that bit out of scan, which the full-scan
+target does not allow, unless the change also stitches it into the nearest
+chain (two more nets: its SI from the chain and its QN to the next flop's
+SI). Either way the change lists it.
 
 Metal-only change. The sign-off command's ``frozen`` check calls base
 layers the cells and their places, fill included. Everything below the

@@ -25,11 +25,18 @@ proc dbu {value} {
 }
 
 # Registers by clock
+# The multipliers' registers are left out: a change there does not close
+# with spares, and they would draw clusters away from the control logic.
 set registers {}
 set ring_registers {}
+set multiplier_registers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+  if {[string match engine.multiplier* [$inst getName]]} {
+    incr multiplier_registers
+    continue
+  }
   lassign [$inst getLocation] x y
   lappend registers [list $x $y]
   set clock_net [[$inst findITerm CLK] getNet]
@@ -43,7 +50,7 @@ foreach inst [$block getInsts] {
     lappend ring_registers [list $x $y]
   }
 }
-puts "Spare field: [llength $registers] registers, [llength $ring_registers] on ring_clk"
+puts "Spare field: [llength $registers] registers, [llength $ring_registers] on ring_clk, $multiplier_registers in the multipliers left out"
 
 # Keep-outs
 # The mouth of each SRAM pin channel takes the bank gate and its tap at the
@@ -88,9 +95,12 @@ proc kept_out {x y} {
 
 # Clusters
 # The core is cut into squares of about 36 um, and every square that holds at
-# least 40 registers gets a cluster at its registers' centroid, or at the
-# register nearest that centroid that lies clear of the keep-outs.
+# least 40 registers gets one cluster for each 250 of them. A square's
+# registers are split into that many groups of equal count along x, and each
+# group's cluster goes to its centroid, or to the member register nearest the
+# centroid that lies clear of the keep-outs.
 set pitch 36.0
+set per_cluster 250
 set columns [expr {int(ceil([um [$core dx]] / $pitch))}]
 set rows [expr {int(ceil([um [$core dy]] / $pitch))}]
 set width [expr {[um [$core dx]] / $columns}]
@@ -107,32 +117,40 @@ for {set row 0} {$row < $rows} {incr row} {
       }
     }
     if {[llength $members] < 40} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 0]}]
-      set sum_y [expr {$sum_y + [lindex $member 1]}]
-    }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    if {[kept_out $x $y]} {
-      set best ""
-      foreach member $members {
-        lassign $member member_x member_y
-        if {[kept_out $member_x $member_y]} continue
-        set span [expr {abs($member_x - $x) + abs($member_y - $y)}]
-        if {$best eq "" || $span < $best} {
-          set best $span
-          set chosen $member
+    set count [expr {int(ceil(double([llength $members]) / $per_cluster))}]
+    set members [lsort -real -index 0 $members]
+    for {set group 0} {$group < $count} {incr group} {
+      set first [expr {$group * [llength $members] / $count}]
+      set last [expr {($group + 1) * [llength $members] / $count - 1}]
+      set group_members [lrange $members $first $last]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $group_members {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+      }
+      set x [expr {$sum_x / [llength $group_members]}]
+      set y [expr {$sum_y / [llength $group_members]}]
+      if {[kept_out $x $y]} {
+        set best ""
+        foreach member $group_members {
+          lassign $member member_x member_y
+          if {[kept_out $member_x $member_y]} continue
+          set span [expr {abs($member_x - $x) + abs($member_y - $y)}]
+          if {$best eq "" || $span < $best} {
+            set best $span
+            set chosen $member
+          }
         }
+        if {$best eq ""} {
+          puts [format "Spare field: square (%d, %d) group %d has %d registers, all in keep-outs" \
+            $column $row $group [llength $group_members]]
+          continue
+        }
+        lassign $chosen x y
       }
-      if {$best eq ""} {
-        puts [format "Spare field: square (%d, %d) has %d registers, all in keep-outs" $column $row [llength $members]]
-        continue
-      }
-      lassign $chosen x y
+      lappend centres [list $x $y [llength $group_members]]
     }
-    lappend centres [list $x $y [llength $members]]
   }
 }
 
@@ -153,10 +171,10 @@ set ring_clusters [lmap item [lrange $by_ring 0 1] { lindex $item 1 }]
 
 # Cells of one cluster
 set kit_cells {
-  SDFHx1 2 INVx1 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 XOR2x2 1
-  AO21x1 1 OA21x2 1 AO22x1 1
+  SDFHx1 2 INVx1 2 BUFx2 3 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 XOR2x2 1
+  AO21x1 2 OA21x2 2 AO22x1 1
 }
-set ring_cells {SDFHx1ring 2}
+set ring_cells {SDFHx1ring 4}
 set tie_low_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set tie_high_master [$db findMaster TIEHIx1_ASAP7_75t_L]
 set clock_nets [dict create clk [[$block findBTerm clk] getNet] ring_clk [[$block findBTerm ring_clk] getNet]]
@@ -257,9 +275,9 @@ foreach inst [$block getInsts] {
 }
 set report [open $build_dir/spares.txt w]
 puts $report "# Generated by flow/spares.tcl from $build_dir/place.odb"
-puts $report "# cluster x_um y_um registers_in_square ring_flops"
+puts $report "# cluster x_um y_um registers_in_group ring_flops"
 foreach centre [lsort -real -index 0 $centres] cluster [dict keys $spares] {
-  puts $report [format "cluster %s %.1f %.1f %d %d" $cluster {*}$centre [expr {$centre in $ring_clusters ? 2 : 0}]]
+  puts $report [format "cluster %s %.1f %.1f %d %d" $cluster {*}$centre [expr {$centre in $ring_clusters ? 4 : 0}]]
 }
 dict for {function count} $functions {
   puts $report "function $function $count"
