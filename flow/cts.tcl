@@ -479,18 +479,38 @@ proc sink_arrival {sink} {
 set sram_lead 5.0
 set sram_tolerance 5.0
 
+# A sink that missed its expected arrival after a move carries that miss into
+# the next round's choice. On a trial of this stage the SRAMs came out 10 to
+# 25 ps earlier than expected, round after round, on the same nets. A round
+# that adds a delay chain moves every arrival, so it teaches nothing.
+set expected {}
+set bias {}
+
+# Each SRAM's correction is the change in delay from its tap's input to its
+# bank gate's clock pin, tap and branch wire only, and its slope is the M6
+# branch wire's delay per um of length, twice the delay over the length for
+# a wire whose delay grows with the square of its length. The score banks'
+# branches run 130 to 180 um, where the tree stage's flat 0.3 ps/um missed
+# by up to 30 ps a move.
 proc branch_corrections {drivers} {
-  set corrections {}
+  set measured {}
   foreach layer {M6 M5} {
     set_wire_rc -clock -layer $layer
     estimate_parasitics -placement
     dict for {sink driver} $drivers {
       if {![[$sink getMaster] isBlock]} continue
-      dict lappend corrections $sink [expr {[sink_arrival $sink] - [arrival [$driver findITerm A]]}]
+      set gate_clock [[[[$sink findITerm clk] getNet] getFirstOutput] getInst]
+      set gate_pin [$gate_clock findITerm CLK]
+      dict lappend measured $sink [expr {[arrival $gate_pin] - [arrival [$driver findITerm A]]}] \
+        [expr {[arrival $gate_pin] - [arrival [$driver findITerm Y]]}]
     }
   }
-  dict for {sink delays} $corrections {
-    dict set corrections $sink [expr {[lindex $delays 0] - [lindex $delays 1]}]
+  set corrections {}
+  dict for {sink values} $measured {
+    lassign $values tap_m6 wire_m6 tap_m5 wire_m5
+    set driver [dict get $drivers $sink]
+    set length [expr {max(1.0, [distance [$driver getLocation] [sink_place $sink]])}]
+    dict set corrections $sink [list [expr {$tap_m6 - $tap_m5}] [expr {max(0.3, 2.0 * $wire_m6 / $length)}]]
   }
   return $corrections
 }
@@ -514,9 +534,14 @@ proc hang_sinks {clock root_net drivers round} {
   set delays {}
   set target $registers
   dict for {sink driver} $drivers {
+    if {![dict exists $::bias $sink]} {
+      dict set ::bias $sink 0.0
+    }
+  }
+  dict for {sink driver} $drivers {
     set delay [expr {[sink_arrival $sink] - [arrival [$driver findITerm A]]}]
     if {[dict exists $corrections $sink]} {
-      set delay [expr {$delay + [dict get $corrections $sink]}]
+      set delay [expr {$delay + [lindex [dict get $corrections $sink] 0]}]
       dict set delays $sink $delay
       continue
     }
@@ -545,13 +570,18 @@ proc hang_sinks {clock root_net drivers round} {
     }
     set now [expr {[arrival $input] + $delay - $aim}]
     set worst [expr {max($worst, abs($now))}]
+    if {[dict exists $::expected $sink]} {
+      dict set ::bias $sink [expr {[dict get $::bias $sink] + $now + $aim - [dict get $::expected $sink]}]
+      dict unset ::expected $sink
+    }
     if {$round > 1 && abs($now) <= $tolerance} continue
     set reach [distance [$driver getLocation] [sink_place $sink]]
+    set slope [expr {[dict exists $corrections $sink] ? [lindex [dict get $corrections $sink] 1] : 0.3}]
     set best ""
     dict for {net time} $nets {
       set place [[[$net getFirstOutput] getInst] getLocation]
       set span [distance $place [sink_place $sink]]
-      set off [expr {$time + $delay + 0.3 * ($span - $reach) - $aim}]
+      set off [expr {$time + $delay + $slope * ($span - $reach) - $aim + [dict get $::bias $sink]}]
       set cost [expr {abs($off) + 0.05 * $span}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -562,6 +592,7 @@ proc hang_sinks {clock root_net drivers round} {
     }
     puts [format "Clock sink %s: %+.1f ps off, to %s, %+.1f ps expected" \
       [$sink getName] $now [$best getName] $best_off]
+    dict set ::expected $sink [expr {$best_off + $aim}]
     $input disconnect
     $input connect $best
     $driver setLocation {*}$best_place
@@ -590,7 +621,7 @@ dict for {clock root_net} $domains {
     # tree buffers goes in between the root and the top of their tree. The
     # first round's delays were measured on the waiting net, so the chain waits
     # for the second, and the later rounds only hang the sinks again.
-    set stages [expr {$round == 2 || $round == 3 ? int($early / 25.0) : 0}]
+    set stages [expr {$round == 2 || $round == 3 ? int(round($early / 25.0)) : 0}]
     if {$stages > 0} {
       set root [[$root_net getFirstOutput] getInst]
       lassign [$root getLocation] x y
@@ -614,6 +645,7 @@ dict for {clock root_net} $domains {
       }
       detailed_placement
       estimate_parasitics -placement
+      set expected {}
     } elseif {$worst < 8.0 && $round > 1} {
       break
     }
