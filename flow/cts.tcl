@@ -473,18 +473,13 @@ proc sink_arrival {sink} {
 # The SRAM branch wires are routed on M6 and M7 with double spacing, so each
 # SRAM's delay from its tap is taken with M6 wires in place of the M5
 # estimate. On the ninth and tenth passes the M5 estimate put the branches up
-# to 6 ps early against extraction. The SRAMs aim at the mean of all the
-# domain's registers, gated ones included, less the 5 ps by which extraction
-# speeds the registers below a tree net more than the net itself.
+# to 6 ps early against extraction. The SRAMs aim at the mean of the ungated
+# registers, less the 5 ps by which extraction speeds the registers below a
+# tree net more than the net itself. The gated registers stay out of that
+# mean because their gates move every round, and in the first round they
+# still wait on the feed net, 150 ps late.
 set sram_lead 5.0
 set sram_tolerance 5.0
-
-# A sink that missed its expected arrival after a move carries that miss into
-# the next round's choice. On a trial of this stage the SRAMs came out 10 to
-# 25 ps earlier than expected, round after round, on the same nets. A round
-# that adds a delay chain moves every arrival, so it teaches nothing.
-set expected {}
-set bias {}
 
 # Each SRAM's correction is the change in delay from its tap's input to its
 # bank gate's clock pin, tap and branch wire only, and its slope is the M6
@@ -534,11 +529,6 @@ proc hang_sinks {clock root_net drivers round} {
   set delays {}
   set target $registers
   dict for {sink driver} $drivers {
-    if {![dict exists $::bias $sink]} {
-      dict set ::bias $sink 0.0
-    }
-  }
-  dict for {sink driver} $drivers {
     set delay [expr {[sink_arrival $sink] - [arrival [$driver findITerm A]]}]
     if {[dict exists $corrections $sink]} {
       set delay [expr {$delay + [lindex [dict get $corrections $sink] 0]}]
@@ -557,7 +547,7 @@ proc hang_sinks {clock root_net drivers round} {
     }
     set target [expr {max($target, $earliest)}]
   }
-  set sram_aim [expr {$all_registers - $::sram_lead}]
+  set sram_aim [expr {$registers - $::sram_lead}]
   set worst 0.0
   dict for {sink delay} $delays {
     set driver [dict get $drivers $sink]
@@ -570,10 +560,6 @@ proc hang_sinks {clock root_net drivers round} {
     }
     set now [expr {[arrival $input] + $delay - $aim}]
     set worst [expr {max($worst, abs($now))}]
-    if {[dict exists $::expected $sink]} {
-      dict set ::bias $sink [expr {[dict get $::bias $sink] + $now + $aim - [dict get $::expected $sink]}]
-      dict unset ::expected $sink
-    }
     if {$round > 1 && abs($now) <= $tolerance} continue
     set reach [distance [$driver getLocation] [sink_place $sink]]
     set slope [expr {[dict exists $corrections $sink] ? [lindex [dict get $corrections $sink] 1] : 0.3}]
@@ -581,7 +567,7 @@ proc hang_sinks {clock root_net drivers round} {
     dict for {net time} $nets {
       set place [[[$net getFirstOutput] getInst] getLocation]
       set span [distance $place [sink_place $sink]]
-      set off [expr {$time + $delay + $slope * ($span - $reach) - $aim + [dict get $::bias $sink]}]
+      set off [expr {$time + $delay + $slope * ($span - $reach) - $aim}]
       set cost [expr {abs($off) + 0.05 * $span}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -592,7 +578,6 @@ proc hang_sinks {clock root_net drivers round} {
     }
     puts [format "Clock sink %s: %+.1f ps off, to %s, %+.1f ps expected" \
       [$sink getName] $now [$best getName] $best_off]
-    dict set ::expected $sink [expr {$best_off + $aim}]
     $input disconnect
     $input connect $best
     $driver setLocation {*}$best_place
@@ -621,7 +606,7 @@ dict for {clock root_net} $domains {
     # tree buffers goes in between the root and the top of their tree. The
     # first round's delays were measured on the waiting net, so the chain waits
     # for the second, and the later rounds only hang the sinks again.
-    set stages [expr {$round == 2 || $round == 3 ? int(round($early / 25.0)) : 0}]
+    set stages [expr {$round == 2 || $round == 3 ? int($early / 25.0) : 0}]
     if {$stages > 0} {
       set root [[$root_net getFirstOutput] getInst]
       lassign [$root getLocation] x y
@@ -645,7 +630,6 @@ dict for {clock root_net} $domains {
       }
       detailed_placement
       estimate_parasitics -placement
-      set expected {}
     } elseif {$worst < 8.0 && $round > 1} {
       break
     }
