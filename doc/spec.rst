@@ -576,10 +576,11 @@ therefore carry a rule of double spacing on M6 and M7, and the global route
 stage guides them onto those two layers, M6 across from the tap and M7 along
 to the gate in runs three routing cells wide (so that a pair of grid straps
 can't cover the whole guide), with a via stack at each pin. The hanging rounds take each
-SRAM's delay from its tap with M6 wires, and aim the SRAMs at the mean of all
-the domain's registers, gated ones included, 5 ps early, because extraction
-speeds the registers below a tree net by about that much more than the net
-itself. A branch within 5 ps of its aim stays where it is. The aim is every
+SRAM's delay from its tap with M6 wires, and aim the SRAMs at the mean of the
+ungated registers, 5 ps early, because extraction speeds the registers below
+a tree net by about that much more than the net itself. The gated registers
+are left out of that mean, since their gates are hung again in every round
+and in the first one they still wait on the feed net, about 150 ps late. A branch within 5 ps of its aim stays where it is. The aim is every
 branch within 20 ps of the registers' mean after extraction, measured at SS
 with ``scripts/clock_branches``. Of those 20 ps the tolerance takes 5, the
 part of the common drift that the lead does not cover about 5, and the
