@@ -33,6 +33,21 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# Branch rule off for the router
+# With the SRAM branches' double spacing the router spent 58 extra rounds on
+# overflow at their ends, then dropped the rule on two of them (GRT-0273),
+# and its detours sent datapath nets over the north macro row, where repair
+# put buffers that legalization could not place (DPL-0036). The branches are
+# routed here without the rule and get it back with their new guides, so
+# only the detailed router applies it.
+set branch_rules {}
+foreach net [$block getNets] {
+  if {[string match clock_branch_* [$net getName]]} {
+    dict set branch_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global route
 # Any overflow left stops the stage here, before hours of detailed routing.
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose} message]} {
@@ -113,6 +128,13 @@ proc pin_gcell {iterm} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   return [list [lsearch -sorted -integer -bisect $::grid_x $x] [lsearch -sorted -integer -bisect $::grid_y $y]]
+}
+
+dict for {net rule} $branch_rules {
+  if {$rule eq "NULL"} {
+    error "[$net getName] has no branch rule from the tree stage"
+  }
+  $net setNonDefaultRule $rule
 }
 
 set stack_layers [lmap name {M2 M3 M4 M5 M6 M7} { $tech findLayer $name }]
