@@ -55,3 +55,5 @@ pass10,42d82db,global_route,-21.2,-21.6,15.0,0,,7561.8
 pass10,42d82db,route,-17.2,-39.6,-11.3,,0,7561.8
 pass10,42d82db,eco_1,4.8,0.0,5.0,,0,7563.7
 pass10,42d82db,eco,6.3,0.0,5.0,,0,7563.7
+pass11,32b6da3,cts,0.0,0.0,9.9,,,7460.5
+cont11,8619c2a,global_route,4.7,0.0,15.0,0,,7595.6
