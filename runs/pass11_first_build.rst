@@ -116,6 +116,28 @@ overflow        0                  0
 cell area       7,561.8 um2        7,595.6 um2
 ==============  =================  =================================
 
+Its detailed route took 1,949 s on 12 threads and left no violation, with
+-8.9 ps of setup (TNS -12.7 ps) and -6.1 ps of hold on the extracted
+parasitics, for the ECO rounds to repair (tenth pass: -17.2, -39.6 and
+-11.3 ps). ``scripts/clock_branches`` on that routed database, extracted, at
+SS, against the mean of the 5,492 ``clk`` registers (288.0 ps):
+
+.. code-block:: text
+
+   engine.store.bank\[2\].macro.macro                     1 sinks  mean  273.1 ps   -15.0 ps off  spread   0.0 ps
+   engine.store.bank\[8\].macro.macro                     1 sinks  mean  298.8 ps   +10.8 ps off  spread   0.0 ps
+   engine.trial_accumulator.rotate_gate.latch_gate       76 sinks  mean  311.6 ps   +23.6 ps off  spread   9.6 ps
+   sequencer.config_gate.latch_gate                      52 sinks  mean  311.9 ps   +23.9 ps off  spread   4.1 ps
+   CLOCK_BRANCHES slow 37 reference 288.0 ps over 5492 clk registers, largest branch offset 23.9 ps (extracted)
+
+Every SRAM now ends within 15.0 ps of the registers' mean (tenth pass: up
+to +27.9 ps), banks 2, 7 and the score banks 2 and 3 early by 13.5 to
+15.0 ps and bank 8 late by 10.8 ps. Three clock gate branches end more than
+20 ps late: the configuration gate (+23.9 ps), the rotation gate
+(+23.6 ps) and the divider's gate (+19.5 ps, just inside). They are hung
+at the tree stage's target, which the slowest gated branch sets above the
+registers' mean, and the branch rule does not touch them.
+
 The continuation is a development run from the second build's tree
 database, not a clean build, and its rows in ``runs.csv`` are named
 ``cont11``. The eleventh pass itself is still to be built from one commit.

@@ -1,0 +1,253 @@
+Rehearsal of a metal-only change
+================================
+
+The metal-only change stage (``flow/metal_eco.mk`` and ``flow/metal_eco/``)
+takes a patch to the RTL and makes it on a copy of a released database with
+the spare field alone. It resynthesizes the patched RTL with
+``flow/synthesis.tcl``, finds the changed registers by simulating the layout
+netlist against both synthesis netlists, maps their new logic onto free
+spares near the loads, and routes only the changed nets with every other
+wire held. This record is its first run. The change in it is a test case
+(``tests/cases/eco_rehearsal.patch``) and goes into no release.
+
+What was run, and on what
+-------------------------
+
+The stage was meant to run on the final database of the eleventh pass. That
+pass (a clean clone of commit 32b6da3, ``make signoff THREADS=8
+RUN=pass11``) stopped in the global route stage, where the legalization
+after the first round of repairs failed (``DPL-0036``), so no routed
+database of it existed before this run. The rehearsal therefore ran on a copy of the eleventh
+pass's tree database (``cts.odb`` of that clean build), made ready in one
+OpenROAD session as a routed database would be: fill placed as the route
+stage places it, pin access computed, and ``final.def``, ``final.v`` and
+``spares.csv`` written as ``flow/finish.tcl`` writes them. Only the nets of
+the change are routed in that copy. The stage and its configuration are
+those committed with this record.
+
+The run was::
+
+    make metal-eco eco-rehearsal-bench metal-eco-signoff ECO_PATCH=tests/cases/eco_rehearsal.patch \
+      ECO_BASE=build/pass11_cts ECO_SIGNOFF=frozen,equiv,structure,crossings,placement,macros,grid,drc
+
+and, for the checks that must fail, ``make metal-eco-patch-bad``,
+``metal-eco-route-compare-bad`` and ``metal-eco-new-cell-bad`` with the same
+patch and base. The stage ran on 4 threads and the sign-off on 5.
+
+Because the copy is not routed outside the change, timing, routing, antenna
+and LVS were not judged, and the path timings below rest on wires for the
+changed nets only. They are rerun on the final database of a later pass.
+
+The change
+----------
+
+The patch adds bit 6 of ``REG_STATUS`` to ``rtl/cde_ring_registers.sv``. It
+is set like bit 5 (``refused``) by a refused start or a refused field write,
+but only the ring reset clears it. It needs one new ``ring_clk`` register
+(``ring.registers.refused_since_reset_reg``) and changes the read-back of
+``STATUS``, which the ring node registers in ``ring.node.out_data[6]``.
+``tests/eco_rehearsal_tb.sv`` starts a search, refuses a second start and a
+field write while busy, aborts, starts again, and then reads ``STATUS``:
+
+==========================================  =============  ==============  ======
+design                                      STATUS at end  bit 6 expected  result
+==========================================  =============  ==============  ======
+release RTL                                 ``00000001``   0               pass
+patched RTL                                 ``00000041``   1               pass
+netlist of the changed layout (gate level)  ``00000041``   1               pass
+release RTL, with bit 6 expected at 1       ``00000001``   1               fail
+==========================================  =============  ==============  ======
+
+The gate-level run uses cell models that Yosys writes from the Liberty
+functions. Every clock gate size maps onto the ``ICGx1`` model of
+``tb/models``, because ``read_liberty`` leaves the clock gates out.
+
+Cells and nets
+--------------
+
+``patch.py`` found the two changed points and built three plans. The
+smallest that passed its own check reads nine nets of the layout and takes
+eight spare gates and one spare flop:
+
+.. code-block:: text
+
+   Changed: register ring.node.out_data[6]_reg
+   New: register ring.registers.refused_since_reset_reg
+   Plan 1 (cone of the new netlist): 25 cells before mapping, 30 spare gates
+   Plan 2 (cone of the new netlist with resubstitution): 12 cells before mapping, 16 spare gates
+   Plan 3 (support in the layout): 2 cells before mapping, 8 spare gates
+   Self-check: the edited layout matches the new netlist at all 7379 points on 16384 fresh random vectors
+   Proof: ABC's cec proves the 2 changed points equal (0.2 s)
+
+=====================  =========  ======
+spare                  cluster    used
+=====================  =========  ======
+``SDFHx1`` (ring_clk)  24         1
+``INVx1``              24, 25     2
+``AND2x2``             25         1
+``AO21x1``             25         2
+``NAND2x1``            25         1
+``NOR2x1``             25         1
+``OA21x2``             25         1
+=====================  =========  ======
+
+Cluster 24 is one of the two clusters with ``ring_clk`` flops (23 and 24),
+and cluster 25 stands about 22 um from it to the north-east. The new register is ``spare_24_SDFHx1ring_3``. It is not stitched into a scan chain,
+so the changed design loses full scan for that one bit. A change for a
+release must also stitch it, as the plan's scan paragraph says.
+
+The edit script creates 9 nets and moves 28 pins. Twenty nets are routed
+again: the 9 new ones, the 9 layout nets that the patch reads
+(``ring.node.next_frame[6]``, the buffered ``ring_in_data[0]`` and seven
+other nets of the ring logic), and the tie-low nets of clusters 24 and 25. The route compare found every other net, cell and port
+as it was:
+
+.. code-block:: text
+
+   Metal ECO route: 20 nets to route, 54637 held as special with 0 shapes (0 odd patches split)
+   Metal ECO route: 0 violations
+   Route compare: listed nets after: V1 140 vias, M2 152 wires 159.1 um, V2 199 vias, M3 116 wires 140.6 um
+   Route compare: PASS, build/zealand_cde/metal_eco/eco_rehearsal/route.odb matches build/zealand_cde/metal_eco/eco_rehearsal/edited.odb outside the listed nets
+
+========  =======  =========  ======
+layer     wires    length     vias
+========  =======  =========  ======
+M2        152      159.1 um
+V1                            140
+V2                            199
+M3        116      140.6 um
+========  =======  =========  ======
+
+The router kept the change on M2 and M3 with their vias. The copy had no
+other signal wires, so the held nets carried no shapes here, and the
+comparison of held wiring is first exercised on a routed database.
+
+Timing of the changed paths
+---------------------------
+
+``flow/metal_eco/paths.tcl`` times the worst path through each changed net
+on extracted parasitics, functional mode. Worst slack into the two moved
+pins, in ps:
+
+=================================  ========  ========  ========  =======  =======  =======
+path                               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+=================================  ========  ========  ========  =======  =======  =======
+ring ports into ``out_data[6]``    4347      4535      4638      57.7     38.1     23.9
+ring ports into the new register   4465      4616      4700      83.8     56.0     38.0
+new register into ``out_data[6]``  9796      9850      9880      92.7     61.5     40.1
+=================================  ========  ========  ========  =======  =======  =======
+
+Every path of the change is in the ``ring_clk`` domain, with 10 ns of
+period and 5.0 ns of outside delay on the ring ports. The shortest hold path
+is ``ring_in_data[6]`` into ``out_data[6]`` at FF, +23.9 ps, so no hold
+buffer was needed. The clock wires of the copy are not routed, so these
+figures are estimates until the rerun.
+
+Run time
+--------
+
+==========================  ========
+step                        time
+==========================  ========
+copy and patch the RTL      0 s
+resynthesis                 215 s
+edits (``patch.py``)        68 s
+edits applied in OpenROAD   2 s
+route of the changed nets   82 s
+finish, GDS                 132 s
+timing of changed paths     99 s
+bench, three builds         242 s
+==========================  ========
+
+Of the route step, detailed routing took 53.8 s and the compare 19.6 s.
+
+Sign-off of the copy
+--------------------
+
+``signoff run signoff/zealand_cde_eco.toml --only
+frozen,equiv,structure,crossings,placement,macros,grid,drc -j 5`` took 12
+minutes:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 92 s
+   PASS  frozen       3 of 3 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  crossings    7 of 7 items passed, 148 s
+   PASS  macros       7 of 7 items passed, 197 s
+   FAIL  drc          3 of 5 items passed, 695 s
+           fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (7.31, 0.38) in zealand_cde, (7.31, 0.00) in zealand_cde; stock blocks have none
+           fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (5.33, 0.38) in zealand_cde, (5.33, 0.00) in zealand_cde; stock blocks have none
+
+``frozen`` compared the copy with the database it started from and found
+its base layers, pins and outline unchanged, with no cell added, removed,
+resized or moved and 20 nets rerouted. ``equiv`` proved the changed
+layout's netlist equal to the resynthesized netlist at all 5,800 registers,
+the new one included, although it lives in the layout under its spare's
+name. On the starting database the same check fails where it should:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 106 s
+           fail registers: 1 of 5799 registers' next states differ from the synthesised netlist: ring.node.out_data[6]_reg
+           note: 1 registers of the synthesised netlist have no partner: ring.registers.refused_since_reset_reg
+
+The four DRC markers are the bare pin shapes of the ``clk`` port (M7, 64 nm
+wide) and the ``rst_n`` port (M5, 48 nm) at the south-west corner, twice the
+minimum width of their layers. In a routed database the port's wire covers
+its pin, but these two nets are not routed in the copy. The starting copy,
+streamed the same way without the change, gives the same four
+markers and no other failing rule (``drc`` alone, 610 s). The deck ran on 90
+of the die's 450 windows, and its markers of rules that stock blocks also
+break (not judged) at x = 242 to 257 um, y = 123 to 136 um show that the
+windows took in clusters 24 and 25 and the change's wiring.
+
+A new cell in place of a spare
+------------------------------
+
+``make metal-eco-new-cell-bad`` makes the same change, but gives the
+connections of ``spare_24_INVx1_2`` to a new ``INVx1`` placed on the fill
+next to it, and runs ``frozen`` alone on that database. The target passes
+only if ``frozen`` fails, and it did:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 3 items passed, 88 s
+           fail base_layers: 12 changes: FILL_453_4457 (DECAPx10_ASAP7_75t_L gone from 244.998 124.47 MX),
+           metal_eco_new_cell (INVx1_ASAP7_75t_L new at 244.998 124.47 MX), FILL_ECO_453_4460 ...
+
+The variant is not routed. The released database holds no pin access for a
+cell that was not in it, and the router, run with ``-no_pin_access`` to
+keep every other net's access as it was, stops on such a cell.
+
+Checks seen failing
+-------------------
+
+==================================  =====================================  ===========================================
+check                               bad input                              result
+==================================  =====================================  ===========================================
+``patch.py`` self-check             two inputs of ``spare_25_AO21x1_2``    ``self-check failed ... register
+                                    swapped (``--fault swap-inputs``)      ring.node.out_data[6]_reg``
+route compare                       net ``_22651_`` left off the list      ``FAIL, 1 differences``
+edit script guards                  the edits applied twice, and applied   ``ECO net ... exists already``,
+                                    to the spare stage's database          ``ECO: no net net10200``
+rehearsal bench                     release RTL, bit 6 expected at 1       ``BENCH FAIL``
+``frozen``                          a new cell in place of a spare         ``fail base_layers: 12 changes``
+==================================  =====================================  ===========================================
+
+The spare check that the apply and finish steps run is ``check_spares`` of
+the spare stage, whose failing run is ``make check-spares-bad``.
+
+Open
+----
+
+* Timing at every corner, routing, antenna and LVS of the change, and the
+  held-wire comparison on real wiring, wait for a routed final database.
+  The stage is rerun then on a copy of it with the full check list of
+  ``ECO_SIGNOFF``.
+* The new register is left off the scan chains.
+* ``patch.py`` adds no hold buffer. None was needed here. A change into a
+  flop fed from an ``smp_*`` port may need up to three ``BUFx2``, which the
+  stage would have to place by hand today.
