@@ -81,6 +81,7 @@ check-bank-gates-bad: $(BUILD_DIR)/place.odb
 	! BANK_GATES_DB=$(BUILD_DIR)/place.odb openroad -no_init -exit flow/check_bank_gates.tcl
 
 include flow/backend.mk
+include flow/metal_eco.mk
 
 # Every stage to GDS and the hand-off views, then the sign-off command and the project's own checks
 .PHONY: signoff

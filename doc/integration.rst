@@ -356,3 +356,140 @@ derates on either side, because the Liberty views carry no on-chip variation
 and the chip applies its own. ``make readback-bad`` shows the read-back
 rejecting three damaged copies: a Liberty view without a port, a LEF pin on
 the wrong edge, and an early view that carries the late arcs.
+
+Metal-only changes
+------------------
+
+A late functional fix can be made in the block's metal alone. A field of
+spare cells stands among the control registers, placed and powered with the
+rest, with inputs tied low and outputs open. A change reconnects some of them
+with new signal wiring on M2 to M7 and leaves every cell where it was, so the
+block's base layers, and with them the chip's base masks over the block, stay
+as they are. The spare stage joined the flow after release 1.1. Releases 1.0
+and 1.1 hold no spares, so a change to either of them needs a new base.
+
+Asking for a change
+~~~~~~~~~~~~~~~~~~~
+
+Chip integration hands over three things:
+
+* The functional change, as a patch to the RTL made against the commit of a
+  named release.
+* The behaviour it wants seen at the ports or in the registers, in the terms
+  of :doc:`interface`, so that the testbench can check it.
+* The release whose database the change goes into.
+
+For example, a sticky bit in ``STATUS`` that records a refused start or
+field write and is cleared only by the ring reset is a patch of a few lines
+to ``rtl/cde_ring_registers.sv``, with the bit's set, clear and read-back
+stated as for any other register.
+
+What comes back is a re-signed database of that release with the same
+outline, pins and base layers. The GDS, the final netlist, the SPEF of each
+corner and the Liberty views (late and early) change, so the chip's timing
+and gate-level runs must read the new ones. The LEF abstract and the pin
+placement do not change, and neither do the port budgets of "Port timing",
+because the change is signed off against the same limits. The chip's
+floorplan and its wiring up to the block's pins can therefore stay as they
+are.
+
+What the field can absorb
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The field is sized for the changes that a block like this most often needs
+after tape-out. Each takes the cells below:
+
+============================================  ==========================================  ====================================
+change                                        cells it takes                              example
+============================================  ==========================================  ====================================
+a condition gained, dropped or inverted       1 or 2 gates                                a start refused in one more state
+a register field's reset value                1 gate for each bit that changes            ``ratio`` reset from 0x180 to 0x200,
+                                                                                          3 gates
+a status bit set by a ring event              1 ``ring_clk`` flop, 2 gates to set and     a sticky refusal bit in ``STATUS``
+                                              clear it, 2 into the read mux
+a status bit set by a core event              1 ``clk`` flop, 2 ``ring_clk`` flops as     a sticky overrun bit from the
+                                              its synchronizer, 4 gates                   sequencer
+a state machine arc                           the decode (up to 7 gates), the             ``COARSE`` left early for
+                                              next-state bits and the timer loads         ``SCORE_TAIL``, about 18 gates
+============================================  ==========================================  ====================================
+
+The spares come in clusters of 23 cells in the design's own sizes: 2
+``SDFHx1`` on ``clk``, 2 ``INVx1``, 3 ``BUFx2``, 2 each of ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1`` and ``OA21x2``, one ``XOR2x2``,
+one ``AO22x1``, one tie-low and one tie-high cell. The two clusters nearest
+the ring registers also hold 4 ``SDFHx1`` on ``ring_clk``. The clusters
+follow the registers outside the multipliers, about one for each 250 of
+them, because no change would close in the multipliers. On the tenth pass's
+placement this gives 25 clusters, five of them in the north-east around the
+ring node, configuration and sequencer, so the field
+has 50 spare flops on ``clk`` and 8 on ``ring_clk``. The spare stage of each
+base writes its own field to ``build/zealand_cde/spares.txt``.
+
+The eight ``ring_clk`` flops limit the field to four status bits from core
+events. A state machine arc uses most of the AND, OR, AO and OA cells of two
+north-east clusters and leaves room there for one small change more. A
+change that is larger than the clusters near its loads can give, such as a
+saturation in the multipliers (20 to 30 gates a word), needs a new base, and
+so does a change on a path without room.
+
+Timing of a change
+~~~~~~~~~~~~~~~~~~
+
+Joined to an existing path, a change adds about 35 ps a gate level and about
+1 ps for each um of detour at SS. Two levels through a cluster 35 um away and
+back add about 140 ps. The change closes at 943 ps where the endpoint has
+more slack than that in the released database, and the change stage judges
+each change by that slack. On the tenth pass the ring domain (4 ns of slack
+and more), the configuration, the sequencer's decisions and the bank reads
+(+392 ps) have room. These paths do not:
+
+* The multipliers and the lane data into them, with under 70 ps.
+* The ``smp_valid`` and ``smp_last`` cone through ingest to the beat counter
+  and the beat gate, with 33 to 111 ps, where 425 ps of the period is
+  outside the block.
+* The endpoints of the score store, the ratio divider and the peak search,
+  with 23 to 40 ps.
+
+A change there needs a new base. A new flop fed by a short path, from a port
+or a neighbouring register, can miss hold at FF. The stage then adds spare
+``BUFx2`` on that path, up to three for a flop fed from an ``smp_*`` port.
+
+Scan
+~~~~
+
+The spare flops hang on the register tree as ordinary sinks, but they are
+not on the scan chains. A change that uses one leaves that bit out of scan,
+which the full-scan target does not allow, unless the change also stitches
+it into the nearest chain of its clock with two more nets (its ``SI`` from
+the chain and its ``QN`` to the next flop's ``SI``). The chain then holds one
+flop more and its inversion between ``scan_in`` and ``scan_out`` flips, so
+the tester's patterns for that chain must be regenerated. The change stage
+does not stitch yet, and it adds no hold buffers, so both are made by hand
+in the change's edits where they are needed. A change lists every spare flop
+it uses and whether it was stitched.
+
+Making and signing off the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released RTL and scripts stay as they are, so that make still rebuilds
+the released database. The patch is kept in ``eco/`` and the stage is run
+as::
+
+    make metal-eco ECO_PATCH=eco/NAME.patch
+    make metal-eco-signoff ECO_PATCH=eco/NAME.patch
+
+The stage applies the patch to a copy of the RTL and works on the released
+database. It resynthesizes the patched RTL, finds the changed cones by
+simulation against the released netlist, maps them onto free spares near
+their loads, and routes only the changed nets with every other wire held.
+
+The changed database has its own sign-off configuration,
+``signoff/zealand_cde_eco.toml``, with the same limits as the release. Its
+``[frozen]`` table keeps ``base_layers``, ``pins`` and ``outline`` against the
+released database, so the ``frozen`` check fails on any moved cell, fill
+included, on a moved pin or on a changed outline. Equivalence is proved
+against the resynthesized netlist of the patched RTL. Setup and hold are
+timed in both modes at every corner on the changed parasitics, and DRC and
+LVS run on the new GDS. A change that adds a crossing, such as a status bit
+from a core event, names it in that configuration with its scheme. The
+stage's rehearsal is recorded in ``runs/eco_rehearsal.rst``.

@@ -15,9 +15,9 @@ What was run, and on what
 
 The stage was meant to run on the final database of the eleventh pass. That
 pass (a clean clone of commit 32b6da3, ``make signoff THREADS=8
-RUN=pass11``) stopped in the global route stage, where the legalization
-after the first round of repairs failed (``DPL-0036``), so no routed
-database of it existed before this run. The rehearsal therefore ran on a copy of the eleventh
+RUN=pass11``) stopped in the global route stage with ``DPL-0036``
+(``runs/pass11_first_build.rst``), so no routed database of it existed
+before this run. The rehearsal therefore ran on a copy of the eleventh
 pass's tree database (``cts.odb`` of that clean build), made ready in one
 OpenROAD session as a routed database would be: fill placed as the route
 stage places it, pin access computed, and ``final.def``, ``final.v`` and
@@ -35,8 +35,8 @@ and, for the checks that must fail, ``make metal-eco-patch-bad``,
 patch and base. The stage ran on 4 threads and the sign-off on 5.
 
 Because the copy is not routed outside the change, timing, routing, antenna
-and LVS were not judged, and the path timings below rest on wires for the
-changed nets only. They are rerun on the final database of a later pass.
+and LVS were not judged on it. A routed database came at the end of the
+work, and "Trial on a routed database" below gives the stage's run on it.
 
 The change
 ----------
@@ -126,22 +126,23 @@ Timing of the changed paths
 ---------------------------
 
 ``flow/metal_eco/paths.tcl`` times the worst path through each changed net
-on extracted parasitics, functional mode. Worst slack into the two moved
-pins, in ps:
+on extracted parasitics, functional mode. The figures below come from the
+trial on the routed database (below), whose clock and other wires are
+routed. Worst slack into the two moved pins, in ps:
 
 =================================  ========  ========  ========  =======  =======  =======
 path                               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 =================================  ========  ========  ========  =======  =======  =======
-ring ports into ``out_data[6]``    4347      4535      4638      57.7     38.1     23.9
-ring ports into the new register   4465      4616      4700      83.8     56.0     38.0
-new register into ``out_data[6]``  9796      9850      9880      92.7     61.5     40.1
+ring ports into ``out_data[6]``    4236      4457      4576      84.3     56.9     38.0
+ring ports into the new register   4395      4565      4664      66.0     41.9     28.4
+new register into ``out_data[6]``  > 9700    > 9700    > 9700    96.8     63.8     41.5
 =================================  ========  ========  ========  =======  =======  =======
 
 Every path of the change is in the ``ring_clk`` domain, with 10 ns of
 period and 5.0 ns of outside delay on the ring ports. The shortest hold path
-is ``ring_in_data[6]`` into ``out_data[6]`` at FF, +23.9 ps, so no hold
-buffer was needed. The clock wires of the copy are not routed, so these
-figures are estimates until the rerun.
+is ``ring_in_data[0]`` into the new register at FF, +28.4 ps, so no hold
+buffer was needed. On the tree-stage copy, whose clock nets carry no wire,
+the same paths read +23.9 ps (into ``out_data[6]``) and +38.0 ps at FF.
 
 Run time
 --------
@@ -222,6 +223,82 @@ The variant is not routed. The released database holds no pin access for a
 cell that was not in it, and the router, run with ``-no_pin_access`` to
 keep every other net's access as it was, stops on such a cell.
 
+Trial on a routed database
+--------------------------
+
+At the end of this work the continuation of ``runs/pass11_first_build.rst``
+(commit 8619c2a, run ``cont11``, from the same tree database) finished its
+route stage with 0 violations. Its ``route.odb`` comes before the flow's
+timing ECO rounds and finish. The stage ran once more
+on a copy of it, on 6 threads, with ``final.def``, ``final.v`` and
+``spares.csv`` written from the copy as before. It took the same spares for
+the same two points and routed 20 nets with every other wire held:
+
+.. code-block:: text
+
+   Metal ECO route: 20 nets to route, 56262 held as special with 1241688 shapes (0 odd patches split)
+   Metal ECO route: hold took 33.6 s
+   Metal ECO route: detailed_route took 53.8 s
+   Metal ECO route: 0 violations
+   Route compare: 149879 cells, 56284 nets, 56264 held with 1848886 wires, vias, patches and guides, 20 listed
+   Route compare: PASS, build/try_route/metal_eco/eco_rehearsal/route.odb matches build/try_route/metal_eco/eco_rehearsal/edited.odb outside the listed nets
+
+The 20 nets' wiring, before (as routed in the copy, for the 11 nets that
+existed) and after the change:
+
+=====  ================  ================
+layer  before            after
+=====  ================  ================
+M2     138, 46.8 um      187, 121.1 um
+V1     123               132
+M3     111, 55.4 um      156, 130.1 um
+V2     180               248
+M4     10, 9.2 um        25, 26.7 um
+V3     21                42
+M5                       5, 2.6 um
+V4                       7
+M6                       1, 4.4 um
+V5                       2
+=====  ================  ================
+
+Wires are given as count and length, vias as count. The steps took 56 s
+(edits), 2 s (apply), 155 s (route, of which 53.8 s detailed routing and
+53.6 s the compare) and 117 s (finish).
+
+``frozen`` passed on this copy too (no cell added, removed, resized or
+moved, 20 nets rerouted). ``signoff run signoff/zealand_cde_eco.toml --only
+equiv,timing,routing,antenna,lvs,drc -j 5`` on it gave:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  lvs          7 of 7 items passed, 240 s
+   PASS  equiv        6 of 6 items passed, 302 s
+   PASS  electrical   13 of 13 items passed, 334 s
+   PASS  parasitics   3 of 3 items passed, 339 s
+   PASS  corners      11 of 11 items passed, 340 s
+   FAIL  slack        32 of 39 items passed, 340 s
+           fail setup/func/SS: -0.00891 ns (at least 0), engine.store.lane_data[80]_reg/QN to engine.multiplier[0].unit.x_im[15]_reg/D; 2 of 13066 endpoints miss, by 0.01267 ns in all
+           fail hold/func/SS: -0.006107 ns (at least 0), engine.multiplier[3].unit.x_re[0]_reg/QN to engine.butterfly[0].unit.total_delay[186]_reg/SI; 3 of 13012 endpoints miss, by 0.009604 ns in all
+           fail hold/func/FF: -0.002091 ns (at least 0), engine.multiplier[3].unit.x_im[6]_reg/QN to engine.store.write_word[201]_reg/SI; 4 of 13012 endpoints miss, by 0.003958 ns in all
+   PASS  exceptions   3 of 3 items passed, 642 s
+   PASS  constrained  19 of 19 items passed, 642 s
+   PASS  clocks       16 of 16 items passed, 643 s
+   PASS  sdc          23 of 23 items passed, 643 s
+   PASS  routing      6 of 6 items passed, 793 s
+
+Every violated path in the reports starts in a multiplier or the spectrum
+store and ends in a multiplier, the store, a butterfly, ingest or the
+sequencer's trial counter, most of them on scan inputs (``SI``). None of them
+is in the ``ring_clk`` domain or passes through a changed net. They belong to the
+route stage's database, which the flow's two timing ECO rounds repair
+before finish. The change's own paths meet timing at every corner, and the base
+they were made on does not yet, so the final database of the pass is still the base
+that the rehearsal needs.
+
+The ``drc`` check of this run had not finished when this record was
+written, so DRC of the routed change is not yet known.
+
 Checks seen failing
 -------------------
 
@@ -243,10 +320,10 @@ the spare stage, whose failing run is ``make check-spares-bad``.
 Open
 ----
 
-* Timing at every corner, routing, antenna and LVS of the change, and the
-  held-wire comparison on real wiring, wait for a routed final database.
-  The stage is rerun then on a copy of it with the full check list of
-  ``ECO_SIGNOFF``.
+* The sign-off with the full check list of ``ECO_SIGNOFF`` waits for a
+  final database of the pass, after its timing ECO rounds and finish. The
+  stage is rerun then on a copy of it.
+* DRC of the routed trial, whose run had not ended.
 * The new register is left off the scan chains.
 * ``patch.py`` adds no hold buffer. None was needed here. A change into a
   flop fed from an ``smp_*`` port may need up to three ``BUFx2``, which the

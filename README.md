@@ -24,6 +24,18 @@ same database. Release 1.1 is commit ed4dac6, tagged `v1.1`. Release
 1.0 is commit 31a1ef9, tagged `v1.0`, with its database built from commit
 2dbe19a (`doc/release.rst` says how to rebuild either).
 
+**Open: release 1.2.** The flow now places a field of spare cells for
+metal-only changes after placement (`flow/spares.tcl`, checked by
+`make check-spares-bad`) and routes the SRAM clock branches on M6 and M7
+with double spacing. The eleventh layout pass, which is to carry both into
+release 1.2, has not yet been built from one commit: its first two clean
+builds stopped in the tree stage and in global route, and a development
+continuation from the tree database with the fix (commit 8619c2a) routed
+clean with every SRAM branch within 15 ps of the registers' mean
+(`runs/pass11_first_build.rst`). The metal-only change stage and its
+rehearsal are written but not yet run on a pass database. The table below
+is still release 1.1's.
+
 ## Targets and results
 
 Figures are from the tenth layout pass (flow and RTL at commit 42d82db): the
