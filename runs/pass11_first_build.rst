@@ -138,6 +138,24 @@ to +27.9 ps), banks 2, 7 and the score banks 2 and 3 early by 13.5 to
 at the tree stage's target, which the slowest gated branch sets above the
 registers' mean, and the branch rule does not touch them.
 
+The two ECO rounds then took 1,457 and 990 s and ended at +6.1 ps of setup
+at SS, no TNS and +5.0 ps of hold at FF on the flow's own timing, with no
+DRC violation and 7,597.2 um2 of cells (tenth pass: +6.3 ps, +5.0 ps and
+7,563.7 um2). On the finished database, with the ECO stage's extracted
+parasitics, ``scripts/clock_tree`` gives:
+
+=======  ========================  ========================
+corner   tenth: ins. / skew        continuation: ins. / skew
+=======  ========================  ========================
+slow     314.9 / 50.4 ps           315.2 / 50.5 ps
+typical  246.2 / 37.2 ps           247.5 / 39.2 ps
+fast     214.1 / 37.3 ps           211.6 / 35.0 ps
+=======  ========================  ========================
+
+and ``scripts/clock_branches`` the same offsets as on the routed database
+(largest 23.9 ps, the configuration gate, and 15.0 ps for an SRAM). No
+sign-off run was made on this database.
+
 The continuation is a development run from the second build's tree
 database, not a clean build, and its rows in ``runs.csv`` are named
 ``cont11``. The eleventh pass itself is still to be built from one commit.

@@ -58,3 +58,5 @@ pass10,42d82db,eco,6.3,0.0,5.0,,0,7563.7
 pass11,32b6da3,cts,0.0,0.0,9.9,,,7460.5
 cont11,8619c2a,global_route,4.7,0.0,15.0,0,,7595.6
 cont11,8619c2a,route,-8.9,-12.7,-6.1,,0,7595.6
+cont11,8619c2a,eco_1,6.1,0.0,5.0,,0,7597.2
+cont11,8619c2a,eco,6.1,0.0,5.0,,0,7597.2

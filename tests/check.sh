@@ -66,7 +66,8 @@ step early signoff run signoff/zealand_cde.toml --early build/zealand_cde/place.
 step floorplan make check-floorplan
 step_rejects floorplan_bad make check-floorplan-bad
 step spares make spares THREADS="$threads"
-step_rejects spares_bad make check-spares-bad
+# check-spares-bad passes only when the spare check stops on its damaged copy
+step spares_bad make check-spares-bad
 
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
