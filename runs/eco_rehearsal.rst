@@ -328,3 +328,52 @@ Open
 * ``patch.py`` adds no hold buffer. None was needed here. A change into a
   flop fed from an ``smp_*`` port may need up to three ``BUFx2``, which the
   stage would have to place by hand today.
+
+Run on a finished database
+--------------------------
+
+The stage then ran once more on a finished database: the development
+continuation of the eleventh pass from its tree database (commit 8619c2a,
+``runs/pass11_first_build.rst``), after both ECO rounds and the finishing
+stage, copied to a folder of its own. This is not a pass database, so the
+run is a trial of the stage, not the rehearsal on a release. From a clone
+of commit 7a79559::
+
+    make metal-eco eco-rehearsal-bench metal-eco-signoff metal-eco-new-cell-bad \
+      ECO_PATCH=tests/cases/eco_rehearsal.patch ECO_BASE=COPY \
+      ECO_SIGNOFF=frozen,equiv,timing,routing THREADS=4 ECO_THREADS=4
+
+The change took the same cells as above, one ``ring_clk`` spare flop
+(``spare_24_SDFHx1ring_3``) and 8 spare gates, with 9 nets created and 28
+pins moved, and 20 nets were routed again with every other wire held:
+
+.. code-block:: text
+
+   Metal ECO route: 20 nets to route, 56285 held as special with 1241965 shapes (0 odd patches split)
+   Metal ECO route: 0 violations
+   Route compare: listed nets after: V1 132 vias, M2 187 wires 121.1 um, V2 248 vias, M3 156 wires 130.1 um, V3 42 vias, M4 25 wires 26.7 um, V4 7 vias, M5 5 wires 2.6 um, V5 2 vias, M6 1 wires 4.4 um
+   Route compare: PASS, build/zealand_cde/metal_eco/eco_rehearsal/route.odb matches build/zealand_cde/metal_eco/eco_rehearsal/edited.odb outside the listed nets
+
+Steps on 4 threads: synthesis 164 s, patch 47 s, edits 3 s, route 156 s,
+finish 130 s, changed paths 239 s and bench 161 s. The worst slacks of the
+20 changed nets' paths (``paths.txt``, extracted) are:
+
+=======  ===============  ===============
+corner   setup            hold
+=======  ===============  ===============
+slow     +4,161.3 ps      +63.4 ps
+typical  +4,405.2 ps      +39.7 ps
+fast     +4,538.5 ps      +25.9 ps
+=======  ===============  ===============
+
+The sign-off command with ``signoff/zealand_cde_eco.toml`` passed the 11
+checks that were run: ``frozen`` (0 cells added, removed, resized or moved,
+20 nets rerouted, base layers, pins and outline kept), ``equiv`` against the
+resynthesized netlist, ``routing``, and the timing group (``slack`` 39 of
+39 at every corner in both modes, with +6.1 ps of setup and +5.0 ps of hold
+as on the base, ``clocks``, ``electrical``, ``corners``, ``parasitics``,
+``sdc``, ``constrained``, ``exceptions``). DRC, LVS and the other checks
+were not run on this database for want of time. The same edits with one new
+``INVx1`` in place of ``spare_24_INVx1_2`` failed ``frozen`` as they must
+(``cells_added`` 1, 2 of 3 items passed). The bench read ``STATUS`` as
+``00000041`` on the patched RTL and on the changed layout's netlist.
