@@ -317,18 +317,6 @@ rehearsal bench                     release RTL, bit 6 expected at 1       ``BEN
 The spare check that the apply and finish steps run is ``check_spares`` of
 the spare stage, whose failing run is ``make check-spares-bad``.
 
-Open
-----
-
-* The sign-off with the full check list of ``ECO_SIGNOFF`` waits for a
-  final database of the pass, after its timing ECO rounds and finish. The
-  stage is rerun then on a copy of it.
-* DRC of the routed trial, whose run had not ended.
-* The new register is left off the scan chains.
-* ``patch.py`` adds no hold buffer. None was needed here. A change into a
-  flop fed from an ``smp_*`` port may need up to three ``BUFx2``, which the
-  stage would have to place by hand today.
-
 Run on a finished database
 --------------------------
 
@@ -377,3 +365,16 @@ were not run on this database for want of time. The same edits with one new
 ``INVx1`` in place of ``spare_24_INVx1_2`` failed ``frozen`` as they must
 (``cells_added`` 1, 2 of 3 items passed). The bench read ``STATUS`` as
 ``00000041`` on the patched RTL and on the changed layout's netlist.
+
+Open
+----
+
+* The rehearsal proper, on a copy of the eleventh pass's final database
+  with the full check list of ``ECO_SIGNOFF`` (DRC and LVS included), waits
+  for that pass. DRC and LVS of a routed change have not been run to the
+  end: the DRC run on the routed trial did not finish, and the run on the
+  finished database left both out.
+* The new register is left off the scan chains.
+* ``patch.py`` adds no hold buffer. None was needed here. A change into a
+  flop fed from an ``smp_*`` port may need up to three ``BUFx2``, which the
+  stage would have to place by hand today.
