@@ -32,9 +32,13 @@ release 1.2, has not yet been built from one commit: its first two clean
 builds stopped in the tree stage and in global route, and a development
 continuation from the tree database with the fix (commit 8619c2a) routed
 clean with every SRAM branch within 15 ps of the registers' mean
-(`runs/pass11_first_build.rst`). The metal-only change stage and its
-rehearsal are written but not yet run on a pass database. The table below
-is still release 1.1's.
+(`runs/pass11_first_build.rst`). The metal-only change stage
+(`make metal-eco`, `signoff/zealand_cde_eco.toml`) ran a test change on a
+copy of that continuation's finished database: `frozen`, `equiv`, `routing`
+and timing at every corner passed, and `frozen` failed as it must with one
+new cell in place of a spare (`runs/eco_rehearsal.rst`). DRC and LVS of a
+changed database, the rehearsal on a pass database and the release are
+still to come. The table below is still release 1.1's.
 
 ## Targets and results
 
