@@ -158,4 +158,6 @@ sign-off run was made on this database.
 
 The continuation is a development run from the second build's tree
 database, not a clean build, and its rows in ``runs.csv`` are named
-``cont11``. The eleventh pass itself is still to be built from one commit.
+``cont11``; the second build's tree stage row is named ``pass11-build2``.
+The eleventh pass itself was then built from one commit, d549cb4
+(``runs/pass11.rst``).

@@ -55,8 +55,14 @@ pass10,42d82db,global_route,-21.2,-21.6,15.0,0,,7561.8
 pass10,42d82db,route,-17.2,-39.6,-11.3,,0,7561.8
 pass10,42d82db,eco_1,4.8,0.0,5.0,,0,7563.7
 pass10,42d82db,eco,6.3,0.0,5.0,,0,7563.7
-pass11,32b6da3,cts,0.0,0.0,9.9,,,7460.5
+pass11-build2,32b6da3,cts,0.0,0.0,9.9,,,7460.5
 cont11,8619c2a,global_route,4.7,0.0,15.0,0,,7595.6
 cont11,8619c2a,route,-8.9,-12.7,-6.1,,0,7595.6
 cont11,8619c2a,eco_1,6.1,0.0,5.0,,0,7597.2
 cont11,8619c2a,eco,6.1,0.0,5.0,,0,7597.2
+pass11,d549cb4,stitch,-28.6,-269.2,14.1,,,7201.8
+pass11,d549cb4,cts,0.0,0.0,9.9,,,7460.5
+pass11,d549cb4,global_route,4.7,0.0,15.0,0,,7595.6
+pass11,d549cb4,route,-8.9,-12.7,-6.1,,0,7595.6
+pass11,d549cb4,eco_1,6.1,0.0,5.0,,0,7597.2
+pass11,d549cb4,eco,6.1,0.0,5.0,,0,7597.2
