@@ -7,11 +7,271 @@ the spare field alone. It resynthesizes the patched RTL with
 ``flow/synthesis.tcl``, finds the changed registers by simulating the layout
 netlist against both synthesis netlists, maps their new logic onto free
 spares near the loads, and routes only the changed nets with every other
-wire held. This record is its first run. The change in it is a test case
-(``tests/cases/eco_rehearsal.patch``) and goes into no release.
+wire held. This record gives the rehearsal on a copy of the eleventh pass's
+final database, and after it the stage's earlier trials on development
+copies. The change is a test case (``tests/cases/eco_rehearsal.patch``) and
+goes into no release.
 
-What was run, and on what
--------------------------
+The change
+----------
+
+The patch adds bit 6 of ``REG_STATUS`` to ``rtl/cde_ring_registers.sv``. It
+is set like bit 5 (``refused``) by a refused start or a refused field write,
+but only the ring reset clears it. It needs one new ``ring_clk`` register
+(``ring.registers.refused_since_reset_reg``) and changes the read-back of
+``STATUS``, which the ring node registers in ``ring.node.out_data[6]``.
+``tests/eco_rehearsal_tb.sv`` starts a search, refuses a second start and a
+field write while busy, aborts, starts again, and then reads ``STATUS``:
+
+==========================================  =============  ==============  ======
+design                                      STATUS at end  bit 6 expected  result
+==========================================  =============  ==============  ======
+release RTL                                 ``00000001``   0               pass
+patched RTL                                 ``00000041``   1               pass
+netlist of the changed layout (gate level)  ``00000041``   1               pass
+release RTL, with bit 6 expected at 1       ``00000001``   1               fail
+==========================================  =============  ==============  ======
+
+The gate-level run uses cell models that Yosys writes from the Liberty
+functions. Every clock gate size maps onto the ``ICGx1`` model of
+``tb/models``, because ``read_liberty`` leaves the clock gates out.
+
+Rehearsal on the eleventh pass
+------------------------------
+
+What was run
+~~~~~~~~~~~~
+
+The eleventh pass (``runs/pass11.rst``, a clean build of commit d549cb4)
+wrote its final database, and ``final.odb``, ``final.def``, ``final.gds``,
+``final.v``, ``synth.v`` and ``spares.csv`` were copied from it, unchanged
+(equal checksums), into a folder of their own. From a fresh clone of
+d549cb4 with an empty build folder::
+
+    make metal-eco eco-rehearsal-bench metal-eco-signoff metal-eco-new-cell-bad \
+      ECO_PATCH=tests/cases/eco_rehearsal.patch ECO_BASE=COPY THREADS=4 ECO_THREADS=4
+    make metal-eco-patch-bad metal-eco-route-compare-bad \
+      ECO_PATCH=tests/cases/eco_rehearsal.patch ECO_BASE=COPY THREADS=4 ECO_THREADS=4
+
+``metal-eco-signoff`` ran the default list of checks, ``frozen``,
+``equiv``, ``structure``, ``crossings``, the timing group, ``placement``,
+``macros``, ``grid``, ``routing``, ``antenna``, ``drc`` and ``lvs``, with
+``signoff/zealand_cde_eco.toml``. The whole first command took 52 minutes,
+about 34 of them in the sign-off run.
+
+Cells, nets and layers
+~~~~~~~~~~~~~~~~~~~~~~
+
+``patch.py`` found the two changed points and kept the smallest of its
+three plans:
+
+.. code-block:: text
+
+   Changed: register ring.node.out_data[6]_reg
+   New: register ring.registers.refused_since_reset_reg
+   Plan 1 (cone of the new netlist): 25 cells before mapping, 30 spare gates
+   Plan 2 (cone of the new netlist with resubstitution): 12 cells before mapping, 16 spare gates
+   Plan 3 (support in the layout): 2 cells before mapping, 8 spare gates
+   Self-check: the edited layout matches the new netlist at all 7379 points on 16384 fresh random vectors
+   Proof: ABC's cec proves the 2 changed points equal (0.1 s)
+
+Cells used, by function:
+
+=====================  =========  ======
+spare                  cluster    used
+=====================  =========  ======
+``SDFHx1`` (ring_clk)  24         1
+``INVx1``              24, 25     2
+``AND2x2``             25         1
+``AO21x1``             25         2
+``NAND2x1``            25         1
+``NOR2x1``             25         1
+``OA21x2``             25         1
+=====================  =========  ======
+
+The new register is ``spare_24_SDFHx1ring_3``; cluster 25 stands about
+22 um north-east of cluster 24. 9 of the field's 583 spares are taken, 574
+stay free, and the spare check after the edits and after finish found no
+fault. The edit script created 9 nets and moved 28 pins. Twenty nets were
+routed again: the 9 new ones, the 9 layout nets that the change reads
+(``ring.node.next_frame[6]``, the buffered ``ring_in_data[0]`` and seven
+other nets of the ring logic) and the tie-low nets of clusters 24 and 25.
+Every other wire was held:
+
+.. code-block:: text
+
+   Metal ECO route: 20 nets to route, 56285 held as special with 1241965 shapes (0 odd patches split)
+   Metal ECO route: detailed_route took 45.3 s
+   Metal ECO route: 0 violations
+   Route compare: 149894 cells, 56307 nets, 56287 held with 1849346 wires, vias, patches and guides, 20 listed
+   Route compare: PASS, build/zealand_cde/metal_eco/eco_rehearsal/route.odb matches build/zealand_cde/metal_eco/eco_rehearsal/edited.odb outside the listed nets
+
+The 20 nets' wiring before (the 11 nets that existed, as released) and
+after the change, wires as count and length, vias as count:
+
+=====  ================  ================
+layer  before            after
+=====  ================  ================
+M2     138, 46.8 um      187, 121.1 um
+V1     123               132
+M3     111, 55.4 um      156, 130.1 um
+V2     180               248
+M4     10, 9.2 um        25, 26.7 um
+V3     21                42
+M5                       5, 2.6 um
+V4                       7
+M6                       1, 4.4 um
+V5                       2
+=====  ================  ================
+
+The change touched M2 to M6 and V1 to V5. No cell, fill cell, M1 shape,
+pin or the outline changed.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco/paths.tcl`` timed the worst path through each of the 20
+nets on the changed database's extracted parasitics, functional mode. The
+worst of them by corner:
+
+=======  ===============================================  ===============================================
+corner   setup                                            hold
+=======  ===============================================  ===============================================
+slow     +4,161.3 ps, ``ring_in_data[39]`` to             +66.0 ps, ``ring_in_data[0]`` to the new
+         ``ring.node.out_data[3]``                        register
+typical  +4,405.2 ps, ``ring_in_data[39]`` to             +41.9 ps, the same
+         ``ring.node.out_data[0]``
+fast     +4,538.5 ps, the same                            +28.4 ps, the same
+=======  ===============================================  ===============================================
+
+Every path of the change is in the ``ring_clk`` domain, with 10 ns of
+period and 5.0 ns of outside delay on the ring ports, so no hold buffer was
+needed. The sign-off run's slack check over the whole block gave the same
+worst figures as the release: +6.1 ps of setup at SS and +5.1 ps of hold at
+FF, in the datapath, which the change does not touch.
+
+Run time
+~~~~~~~~
+
+==========================  ========
+step                        time
+==========================  ========
+copy and patch the RTL      0 s
+resynthesis                 177 s
+edits (``patch.py``)        52 s
+edits applied in OpenROAD   2 s
+route of the changed nets   150 s
+finish, GDS                 145 s
+timing of changed paths     264 s
+bench, three builds         202 s
+sign-off, 18 checks         2,011 s
+==========================  ========
+
+All on 4 threads. Of the route step, holding the other nets took 36.7 s,
+detailed routing 45.3 s and the compare 54.7 s. The sign-off run's time is when its last
+check, ``drc``, ended.
+
+Sign-off of the copy
+~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 69 s
+   PASS  structure    6 of 6 items passed, 83 s
+   PASS  grid         7 of 7 items passed, 156 s
+   PASS  frozen       3 of 3 items passed, 200 s
+   PASS  crossings    7 of 7 items passed, 255 s
+   PASS  lvs          7 of 7 items passed, 313 s
+   PASS  parasitics   3 of 3 items passed, 336 s
+   PASS  electrical   13 of 13 items passed, 336 s
+   PASS  slack        39 of 39 items passed, 337 s
+   PASS  corners      11 of 11 items passed, 337 s
+   PASS  equiv        6 of 6 items passed, 392 s
+   PASS  macros       7 of 7 items passed, 511 s
+   PASS  exceptions   3 of 3 items passed, 669 s
+   PASS  constrained  19 of 19 items passed, 669 s
+   PASS  clocks       16 of 16 items passed, 670 s
+   PASS  sdc          23 of 23 items passed, 670 s
+   PASS  routing      6 of 6 items passed, 818 s
+   PASS  drc          3 of 3 items passed, 2011 s
+   SIGNOFF PARTIAL zealand_cde_eco (not signed off): 18 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, power, ir, rebuilt, levels, goals, faults, record
+
+``frozen`` compared the changed database with the release database and
+found 0 changes to the base layers, the pins and the outline. ``equiv``
+proved the changed layout's netlist equal to the resynthesized netlist at
+all 83 outputs and 5,800 registers, the new one included, under its
+spare's name. The timing group passed at SS, TT and FF in both modes.
+``drc`` ran 258 rules on 90 of the die's 450 windows with no marker outside
+the rules that stock blocks also break, and ``lvs`` traced the GDS's metal
+to the cells' pins with no short and none of 56,307 nets open. The checks
+that were not run judge the RTL, the bench, power and IR drop, none of
+which a metal-only change alters beyond the bench of the change itself,
+which ran below.
+
+The bench
+~~~~~~~~~
+
+``make eco-rehearsal-bench`` ran ``tests/eco_rehearsal_tb.sv`` on the
+release RTL, on the patched RTL and on the changed layout's netlist:
+
+.. code-block:: text
+
+   release RTL:       after the accepted start     STATUS 00000001 (bit 6 = 0, bit 5 = 0)   BENCH PASS
+   patched RTL:       after the accepted start     STATUS 00000041 (bit 6 = 1, bit 5 = 0)   BENCH PASS
+   changed netlist:   after the accepted start     STATUS 00000041 (bit 6 = 1, bit 5 = 0)   BENCH PASS
+
+A new cell in place of a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-eco-new-cell-bad`` makes the same change on the same copy, but
+gives the connections of ``spare_24_INVx1_2`` to a new ``INVx1`` placed on
+the fill beside it, and runs ``frozen`` alone. The target passes only if
+``frozen`` fails, and it did:
+
+.. code-block:: text
+
+   New cell variant: INVx1_ASAP7_75t_L metal_eco_new_cell at (244.998, 124.470) um in place of spare_24_INVx1_2, on 1 fill cells
+   FAIL  frozen       2 of 3 items passed, 126 s
+           fail base_layers: 12 changes: FILL_453_4457 (DECAPx10_ASAP7_75t_L gone from 244.998 124.47 MX), metal_eco_new_cell (INVx1_ASAP7_75t_L new at 244.998 124.47 MX), ...
+   SIGNOFF FAIL zealand_cde_eco (not signed off): 0 passed; failed: frozen
+
+The second command's two targets also passed, each by its check failing:
+the patch self-check on two swapped inputs of ``spare_25_AO21x1_2``
+(``ERROR: self-check failed ... register ring.node.out_data[6]_reg``), and
+the route compare with one rerouted net left off the list
+(``Route compare: FAIL, 1 differences``).
+
+Checks seen failing
+-------------------
+
+==================================  =====================================  ===========================================
+check                               bad input                              result
+==================================  =====================================  ===========================================
+``patch.py`` self-check             two inputs of ``spare_25_AO21x1_2``    ``self-check failed ... register
+                                    swapped (``--fault swap-inputs``)      ring.node.out_data[6]_reg``
+route compare                       net ``_22651_`` left off the list      ``FAIL, 1 differences``
+edit script guards                  the edits applied twice, and applied   ``ECO net ... exists already``,
+                                    to the spare stage's database          ``ECO: no net net10200``
+rehearsal bench                     release RTL, bit 6 expected at 1       ``BENCH FAIL``
+``frozen``                          a new cell in place of a spare         ``fail base_layers: 12 changes``
+==================================  =====================================  ===========================================
+
+The spare check that the apply and finish steps run is ``check_spares`` of
+the spare stage, whose failing run is ``make check-spares-bad``.
+
+Earlier trials on development copies
+------------------------------------
+
+Before the eleventh pass was built, the stage ran on three development
+copies: a tree-stage database of the pass's second build, the routed
+database of the development continuation, and that continuation's finished
+database. They are kept here for what they showed: the held wiring without
+other signal wires, the router's stop on a new cell, and the route stage's
+own misses, which the flow's ECO rounds repair before finish.
+
+Tree-stage copy
+~~~~~~~~~~~~~~~
 
 The stage was meant to run on the final database of the eleventh pass. That
 pass (a clean clone of commit 32b6da3, ``make signoff THREADS=8
@@ -38,32 +298,8 @@ Because the copy is not routed outside the change, timing, routing, antenna
 and LVS were not judged on it. A routed database came at the end of the
 work, and "Trial on a routed database" below gives the stage's run on it.
 
-The change
-----------
-
-The patch adds bit 6 of ``REG_STATUS`` to ``rtl/cde_ring_registers.sv``. It
-is set like bit 5 (``refused``) by a refused start or a refused field write,
-but only the ring reset clears it. It needs one new ``ring_clk`` register
-(``ring.registers.refused_since_reset_reg``) and changes the read-back of
-``STATUS``, which the ring node registers in ``ring.node.out_data[6]``.
-``tests/eco_rehearsal_tb.sv`` starts a search, refuses a second start and a
-field write while busy, aborts, starts again, and then reads ``STATUS``:
-
-==========================================  =============  ==============  ======
-design                                      STATUS at end  bit 6 expected  result
-==========================================  =============  ==============  ======
-release RTL                                 ``00000001``   0               pass
-patched RTL                                 ``00000041``   1               pass
-netlist of the changed layout (gate level)  ``00000041``   1               pass
-release RTL, with bit 6 expected at 1       ``00000001``   1               fail
-==========================================  =============  ==============  ======
-
-The gate-level run uses cell models that Yosys writes from the Liberty
-functions. Every clock gate size maps onto the ``ICGx1`` model of
-``tb/models``, because ``read_liberty`` leaves the clock gates out.
-
 Cells and nets
---------------
+~~~~~~~~~~~~~~
 
 ``patch.py`` found the two changed points and built three plans. The
 smallest that passed its own check reads nine nets of the layout and takes
@@ -123,7 +359,7 @@ other signal wires, so the held nets carried no shapes here, and the
 comparison of held wiring is first exercised on a routed database.
 
 Timing of the changed paths
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/metal_eco/paths.tcl`` times the worst path through each changed net
 on extracted parasitics, functional mode. The figures below come from the
@@ -145,7 +381,7 @@ buffer was needed. On the tree-stage copy, whose clock nets carry no wire,
 the same paths read +23.9 ps (into ``out_data[6]``) and +38.0 ps at FF.
 
 Run time
---------
+~~~~~~~~
 
 ==========================  ========
 step                        time
@@ -163,7 +399,7 @@ bench, three builds         242 s
 Of the route step, detailed routing took 53.8 s and the compare 19.6 s.
 
 Sign-off of the copy
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/zealand_cde_eco.toml --only
 frozen,equiv,structure,crossings,placement,macros,grid,drc -j 5`` took 12
@@ -206,7 +442,7 @@ break (not judged) at x = 242 to 257 um, y = 123 to 136 um show that the
 windows took in clusters 24 and 25 and the change's wiring.
 
 A new cell in place of a spare
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make metal-eco-new-cell-bad`` makes the same change, but gives the
 connections of ``spare_24_INVx1_2`` to a new ``INVx1`` placed on the fill
@@ -224,7 +460,7 @@ cell that was not in it, and the router, run with ``-no_pin_access`` to
 keep every other net's access as it was, stops on such a cell.
 
 Trial on a routed database
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the end of this work the continuation of ``runs/pass11_first_build.rst``
 (commit 8619c2a, run ``cont11``, from the same tree database) finished its
@@ -299,26 +535,8 @@ that the rehearsal needs.
 The ``drc`` check of this run had not finished when this record was
 written, so DRC of the routed change is not yet known.
 
-Checks seen failing
--------------------
-
-==================================  =====================================  ===========================================
-check                               bad input                              result
-==================================  =====================================  ===========================================
-``patch.py`` self-check             two inputs of ``spare_25_AO21x1_2``    ``self-check failed ... register
-                                    swapped (``--fault swap-inputs``)      ring.node.out_data[6]_reg``
-route compare                       net ``_22651_`` left off the list      ``FAIL, 1 differences``
-edit script guards                  the edits applied twice, and applied   ``ECO net ... exists already``,
-                                    to the spare stage's database          ``ECO: no net net10200``
-rehearsal bench                     release RTL, bit 6 expected at 1       ``BENCH FAIL``
-``frozen``                          a new cell in place of a spare         ``fail base_layers: 12 changes``
-==================================  =====================================  ===========================================
-
-The spare check that the apply and finish steps run is ``check_spares`` of
-the spare stage, whose failing run is ``make check-spares-bad``.
-
 Run on a finished database
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage then ran once more on a finished database: the development
 continuation of the eleventh pass from its tree database (commit 8619c2a,
@@ -369,12 +587,12 @@ were not run on this database for want of time. The same edits with one new
 Open
 ----
 
-* The rehearsal proper, on a copy of the eleventh pass's final database
-  with the full check list of ``ECO_SIGNOFF`` (DRC and LVS included), waits
-  for that pass. DRC and LVS of a routed change have not been run to the
-  end: the DRC run on the routed trial did not finish, and the run on the
-  finished database left both out.
-* The new register is left off the scan chains.
-* ``patch.py`` adds no hold buffer. None was needed here. A change into a
-  flop fed from an ``smp_*`` port may need up to three ``BUFx2``, which the
-  stage would have to place by hand today.
+* The new register is left off the scan chains. A change for a release
+  must also stitch it, or that flop's test coverage is lost.
+* ``patch.py`` adds no hold buffer. None was needed here (+28.4 ps at FF).
+  A change into a flop fed straight from an ``smp_*`` port may need up to
+  three ``BUFx2``, which the stage would have to place by hand today.
+* The new-cell variant is judged unrouted: the released database holds no
+  pin access for a cell that was not in it, and the router, kept from
+  recomputing every other net's access, stops on such a cell. ``frozen``
+  reads only cells and places, so its failure stands.
