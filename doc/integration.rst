@@ -419,8 +419,8 @@ The spares come in clusters of 23 cells in the design's own sizes: 2
 one ``AO22x1``, one tie-low and one tie-high cell. The two clusters nearest
 the ring registers also hold 4 ``SDFHx1`` on ``ring_clk``. The clusters
 follow the registers outside the multipliers, about one for each 250 of
-them, because no change would close in the multipliers. On the tenth pass's
-placement this gives 25 clusters, five of them in the north-east around the
+them, because no change would close in the multipliers. On release 1.2's
+placement (the eleventh pass) this gives 25 clusters, five of them in the north-east around the
 ring node, configuration and sequencer, so the field
 has 50 spare flops on ``clk`` and 8 on ``ring_clk``. The spare stage of each
 base writes its own field to ``build/zealand_cde/spares.txt``.
@@ -451,8 +451,9 @@ and more), the configuration, the sequencer's decisions and the bank reads
   with 23 to 40 ps.
 
 A change there needs a new base. A new flop fed by a short path, from a port
-or a neighbouring register, can miss hold at FF. The stage then adds spare
-``BUFx2`` on that path, up to three for a flop fed from an ``smp_*`` port.
+or a neighbouring register, can miss hold at FF. Such a change needs spare
+``BUFx2`` on that path, up to three for a flop fed from an ``smp_*`` port,
+which today are added by hand in the change's edits (see "Scan" below).
 
 Scan
 ~~~~
@@ -475,8 +476,12 @@ The released RTL and scripts stay as they are, so that make still rebuilds
 the released database. The patch is kept in ``eco/`` and the stage is run
 as::
 
-    make metal-eco ECO_PATCH=eco/NAME.patch
-    make metal-eco-signoff ECO_PATCH=eco/NAME.patch
+    make metal-eco ECO_PATCH=eco/NAME.patch ECO_BASE=FOLDER
+    make metal-eco-signoff ECO_PATCH=eco/NAME.patch ECO_BASE=FOLDER
+
+``ECO_BASE`` is a folder with the release's ``final.odb``, ``final.def``,
+``final.gds``, ``final.v``, ``synth.v`` and ``spares.csv``; without it the
+stage takes this build's own, which make first brings up to date.
 
 The stage applies the patch to a copy of the RTL and works on the released
 database. It resynthesizes the patched RTL, finds the changed cones by
@@ -492,4 +497,9 @@ against the resynthesized netlist of the patched RTL. Setup and hold are
 timed in both modes at every corner on the changed parasitics, and DRC and
 LVS run on the new GDS. A change that adds a crossing, such as a status bit
 from a core event, names it in that configuration with its scheme. The
-stage's rehearsal is recorded in ``runs/eco_rehearsal.rst``.
+stage's rehearsal on a copy of release 1.2's database is recorded in
+``runs/eco_rehearsal.rst``: a sticky status bit on the ring took one spare
+flop and eight spare gates, rerouted 20 nets on M2 to M6, and passed
+``frozen``, ``equiv``, timing at every corner, DRC and LVS, while the same
+change with one new cell in place of a spare failed ``frozen``. Releases
+1.0 and 1.1 hold no spares.

@@ -1,6 +1,189 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a field of spare cells for metal-only
+changes and a routing rule for the SRAM clock branches. The RTL, the ports,
+registers, timing budgets, outline and the use of the block
+(:doc:`integration`) are those of release 1.1, and the locked bench passes
+unchanged. The spares add no function.
+
+Release 1.2 is the eleventh layout pass, a clean rebuild of commit d549cb4
+(a fresh clone, an empty build folder, ``make signoff THREADS=8
+RUN=pass11``). The sign-off
+command's release run on that database, ``signoff run
+signoff/zealand_cde.toml --release`` from commit 9c78d8d, gives SIGNOFF
+PASS with nothing pending: 31 checks pass, and ``frozen``, ``antenna`` and
+``levels`` are not applicable. The main figures are those of the recorded
+run on the same database (``runs/signoff.csv``, recorded from commit
+5396b17). The release is the commit tagged ``v1.2``. It differs from
+d549cb4 in records, documents and the committed views, which are that
+database's. The stages are the ``pass11`` rows of
+``runs/runs.csv``, each naming d549cb4, and ``runs/pass11.rst`` gives the
+pass.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Spare field (``flow/spares.tcl``, after global placement). Release 1.1
+  held no spare cells, so any functional change after tape-out would have
+  needed a new base. The field is 25 clusters of 583 cells: 50 ``SDFHx1``
+  on ``clk``, 8 on ``ring_clk`` in the two clusters by the ring registers,
+  75 ``BUFx2``, 50 each of ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+  ``OR2x2``, ``AO21x1`` and ``OA21x2``, 25 each of ``XOR2x2`` and
+  ``AO22x1``, and 25 tie-low and 25 tie-high cells. It was planned from the
+  classes of late change it serves (:doc:`spec`, "Spare cells") and
+  reviewed on three worked cases (:doc:`design_review`). The flow stops if
+  a spare is missing, moved, resized, untied or loaded
+  (``flow/spare_check.tcl``; ``make check-spares-bad`` shows it failing).
+* Metal-only change stage (``make metal-eco``, ``flow/metal_eco/``,
+  ``signoff/zealand_cde_eco.toml``). It resynthesizes a patched RTL, maps
+  the changed cones onto free spares near their loads, routes only the
+  changed nets with every other wire and every base layer held, and signs
+  the result off against the release database. It was rehearsed once on a
+  copy of this release's database (``runs/eco_rehearsal.rst``).
+* SRAM clock branch rule. The tenth pass's analysis found three clock
+  branches more than 20 ps late against the registers' mean after
+  extraction, two of them SRAMs. The branch nets from each SRAM's tap to
+  its bank gate are now routed on M6 and M7 with double spacing, estimated
+  as M6 in the tree stage's hanging rounds, and the SRAMs are aimed at the
+  ungated registers' mean less 5 ps.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are from the tenth pass's recorded run (commit
+ad0f259), release 1.2's from the eleventh pass's (commit 5396b17), unless a
+row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - target
+     - specification
+     - release 1.1
+     - release 1.2
+   * - power (goal)
+     - at most 116 mW on the workload
+     - 98.3 mW, 74.8 mW of it macros
+     - 98.4 mW, 74.8 mW of it macros, 0.055 mW the spare field
+   * - core clock
+     - 943 ps at SS, hold at FF
+     - setup +6.3 ps, hold +5.0 ps
+     - setup +6.1 ps, hold +5.0 ps (at SS; +5.1 ps at FF)
+   * - scan shift
+     - 100 MHz, eight chains
+     - setup +622 ps, hold +5.0 ps
+     - setup +622 ps, hold +5.0 ps
+   * - port budgets
+     - met at every corner
+     - met, port skew 22.0 ps
+     - met, port skew 23.3 ps (19.9 ps on ``clk`` in func)
+   * - clock insertion
+     - at most 350 ps (``scripts/clock_tree``)
+     - 314.9 / 246.2 / 214.1 ps (SS / TT / FF)
+     - 315.2 / 247.5 / 211.6 ps
+   * - clock skew
+     - within 80 ps (``scripts/clock_tree``)
+     - 50.4 / 37.2 / 37.3 ps
+     - 50.5 / 39.2 / 35.0 ps
+   * - clock branches
+     - within 20 ps of the registers' mean (aim)
+     - 3 of 37 over: SRAMs at +27.9 and +22.6 ps, a gate at +20.1 ps
+     - 2 of 37 over, both gates (+23.9 and +23.6 ps); SRAMs within 15.0 ps
+   * - clock pin slew
+     - at most 60 ps
+     - 31.2 ps at TT
+     - 28.7 ps at TT
+   * - IR drop
+     - within 2.5% per rail
+     - 0.86% VSS, 0.88% VDD
+     - 1.08% VSS, 0.88% VDD
+   * - SLVT share
+     - at most 32% (``scripts/slvt_share``)
+     - 8.6% of 55,216 cells
+     - 8.4% of 55,381 cells
+   * - cell area
+     - no target
+     - 7,563.7 um2
+     - 7,597.2 um2, 65.2 um2 of it spares
+   * - outline
+     - die 42,673 um2, fixed
+     - 42,673 um2
+     - 42,673 um2
+   * - DRC, LVS
+     - clean
+     - 0, LVS passes
+     - 0, LVS passes
+   * - function
+     - bench, coverage, mutants
+     - 99.7% lines, 98.9% branches, 26 of 30 mutants, 19 of 20 in control
+     - 99.7% lines, 98.9% branches, 26 of 30 mutants, 19 of 20 in control
+   * - spare field
+     - metal-only changes
+     - none
+     - 583 cells in 25 clusters; rehearsed change passes ``frozen``, ``equiv``, timing, DRC and LVS
+   * - read-back
+     - ``make readback``
+     - 17 checks pass
+     - 17 checks pass
+
+Power by group, from the power check's figures (TT, workload of 108.3 us):
+
+==================  ==============  ==============
+group               release 1.1     release 1.2
+==================  ==============  ==============
+power               98.34 mW        98.42 mW
+macros              74.80 mW        74.80 mW
+clock tree          4.02 mW         4.09 mW
+sequential          6.66 mW         6.72 mW
+combinational       12.86 mW        12.80 mW
+leakage             2.72 mW         2.72 mW
+==================  ==============  ==============
+
+The spare field draws 0.055 mW at TT (``scripts/spare_power``): 54.8 uW in
+the 58 spare flops' clock pins, which are tree sinks, and 0.7 uW of
+leakage. The macro figure includes the specification's 3 mW per SRAM and,
+like every SRAM figure, rests on the macro's typical-only view and is an
+estimate.
+
+What is open
+~~~~~~~~~~~~
+
+These points are known and stay as they are in this release. The points of
+release 1.1 on the estimate at small roll-off, the four multipliers, the
+SRAM's typical-only view, the surviving mutants and the idle window stand
+as written below.
+
+* Clock branches. Every SRAM branch ends within 15.0 ps of the registers'
+  mean after extraction at SS, but two clock gate branches end more than
+  20 ps late: the sequencer's configuration gate (+23.9 ps) and the trial
+  accumulator's rotation gate (+23.6 ps), 3.9 and 3.6 ps over the aim.
+  The hanging rounds hang the gates at a target above the registers' mean,
+  and the branch rule does not act on them. The skew keeps 29.5 ps of
+  margin at SS.
+* Spare flops and scan. The spare flops are on no scan chain. A change
+  that uses one loses that flop's test coverage unless the change also
+  stitches it; the rehearsal's change left its new register unscanned.
+* Hold repair in a metal-only change. The stage adds no hold buffer. The
+  rehearsal needed none (+28.4 ps at FF on its shortest path), but a change
+  into a flop fed straight from an input port may need one or more spare
+  ``BUFx2``, placed by hand today.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit ed4dac6 (tag ``v1.1``), whose database was built from
+commit 42d82db. A fresh clone checked out at ed4dac6 rebuilds it with the
+commands of "Rebuilding the release" below, in an empty build folder. Every
+file of today's locked limits and bench, ``tb/bank_gate_tb.sv`` among them,
+is equal in that commit to its locked copy (compared file by file), so its
+``lock`` check stands. It was not rebuilt for this release. Release 1.1 has
+no spare cells: a change to a chip built on it needs a new base.
+
 Release 1.1
 -----------
 

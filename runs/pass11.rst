@@ -315,7 +315,26 @@ DRC violations              0                 0
 mutants caught              26 of 30          26 of 30
 ==========================  ================  ================
 
-@RELEASE_TEXT@
+The release run, ``signoff run signoff/zealand_cde.toml --release -j 14``,
+judged the same database from commit 9c78d8d, which adds the recorded
+figures. With ``signoff/pending`` empty and no ``tb/pending``, it gave
+SIGNOFF PASS in 23 minutes: 31 checks passed, among them ``rebuilt`` (9 of
+9), ``goals`` (the power goal among them) and ``record`` (23 figures within
+2% of the recorded run), and ``frozen``, ``antenna`` and ``levels`` were not
+applicable. Lines from its output:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  clocks       16 of 16 items passed, 524 s
+   PASS  power        4 of 4 items passed, 710 s
+   PASS  ir           2 of 2 items passed, 984 s
+   PASS  drc          3 of 3 items passed, 1240 s
+   PASS  mutants      2 of 2 items passed, 1356 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS zealand_cde: 31 passed; not applicable: frozen, antenna, levels
 
 Open and unchecked
 ------------------

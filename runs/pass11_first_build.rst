@@ -1,5 +1,5 @@
 Eleventh pass, first builds: the SRAM hanging and the branch rule in global route
-================================================================================
+=================================================================================
 
 The eleventh pass adds the spare field after placement and the SRAM clock
 branch rule (double spacing on M6 and M7, guided layers, an M6 estimate in
