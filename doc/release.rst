@@ -18,7 +18,7 @@ signoff/zealand_cde.toml --release`` from commit 9c78d8d, gives SIGNOFF
 PASS with nothing pending: 31 checks pass, and ``frozen``, ``antenna`` and
 ``levels`` are not applicable. The main figures are those of the recorded
 run on the same database (``runs/signoff.csv``, recorded from commit
-5396b17). The release is the commit tagged ``v1.2``. It differs from
+5396b17). The release is commit ffe8248, tagged ``v1.2``. It differs from
 d549cb4 in records, documents and the committed views, which are that
 database's. The stages are the ``pass11`` rows of
 ``runs/runs.csv``, each naming d549cb4, and ``runs/pass11.rst`` gives the

@@ -20,8 +20,8 @@ eleventh layout pass, one clean rebuild of commit d549cb4 (a fresh clone,
 an empty build folder, `make signoff THREADS=8 RUN=pass11`). The sign-off command's
 release run on it, `signoff run signoff/zealand_cde.toml --release` from
 commit 9c78d8d, gives SIGNOFF PASS with nothing pending (31 checks pass),
-and `make readback` passes on the same database. Release 1.2 is the commit
-tagged `v1.2`. Release 1.1 is commit
+and `make readback` passes on the same database. Release 1.2 is commit
+ffe8248, tagged `v1.2`. Release 1.1 is commit
 ed4dac6, tagged `v1.1` (database from commit 42d82db), and release 1.0 is
 commit 31a1ef9, tagged `v1.0` (database from commit 2dbe19a);
 `doc/release.rst` says how to rebuild each.
