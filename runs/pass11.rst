@@ -188,6 +188,32 @@ the registers at extraction. Why these two short branches gain that much
 was not analysed. The branch rule and the SRAM aim act only on the SRAM
 branches. The skew keeps 29.5 ps of margin.
 
+``tools/clock_drift`` timed each SRAM branch on the tree stage's database
+with an estimate and on the final database with the ECO stage's extracted
+parasitics. It takes one layer's RC for every clock wire, where the tree
+stage takes M5 for the register tree and M6 for the SRAM branch wires, so
+it was run with each:
+
+==========================  ==================  ==================
+figure                      M5 estimate         M6 estimate
+==========================  ==================  ==================
+register mean, estimate     331.1 ps            308.2 ps
+register mean, extracted    288.0 ps            288.0 ps
+SRAM mean offset            -1.6 to -3.1 ps     -0.1 to -3.1 ps
+drift per SRAM, mean        -1.4 ps             -3.0 ps
+drift per SRAM, std. dev.   5.6 ps              3.7 ps
+largest drift               -14.8 ps (score 0)  -8.6 ps (bank 13)
+==========================  ==================  ==================
+
+The drift is each SRAM's offset after extraction less its offset on the
+estimate. With the M6 estimate the twenty SRAMs drift by 3.7 ps (standard
+deviation) around a common -3.0 ps, against 5.5 ps of scatter in the branch
+part on the tenth pass, so the routed branch wires now behave as the M6
+estimate predicts within a few ps. The aim of 5 ps below the registers'
+mean was set for a common late drift like the tenth pass's; the common
+drift came out 3.0 ps early instead, and the SRAMs end 3.1 ps early on
+average.
+
 Setup, hold and the bank paths
 ------------------------------
 
