@@ -1,8 +1,8 @@
 // Ring half of the start, abort and result handshakes, with the status bits.
-// The core's synchronized acknowledge is the busy level: while it or our own
-// request is high, field writes and starts are refused. When the acknowledge
-// falls, a search that delivered no results is reported as aborted or as
-// ended by a core reset.
+// The core's synchronized acknowledge is the busy level: while it, our own
+// request or an unsettled search is present, field writes and starts are
+// refused. When the acknowledge falls, a search that delivered no results is
+// reported as aborted or as ended by a core reset.
 module cde_ring_link import cde_pkg::*; (
   input  logic       clk,
   input  logic       reset,
@@ -30,7 +30,10 @@ module cde_ring_link import cde_pkg::*; (
   logic       control_write;
   logic       start_refused;
   logic       field_refused;
-  logic       ack_seen;
+  logic [1:0] request_history;
+  logic       request_quiet;
+  logic       acked;
+  logic       own_start;
   logic       search_ended;
   logic       done;
   logic       aborted;
@@ -48,14 +51,16 @@ module cde_ring_link import cde_pkg::*; (
   assign settled = settle[1];
 
   // Command decode. The abort level counts as busy until it has dropped, so a
-  // new request never reaches the core beside a stale abort.
-  assign busy = start_req | start_ack_sync | abort_req;
+  // new request never reaches the core beside a stale abort. A search stays
+  // busy through the cycle in which its end is settled, so busy falls on the
+  // same edge as the outcome bits are set, and an abort in that cycle is late.
+  assign busy = start_req | start_ack_sync | acked | abort_req;
   assign fields_open = ~busy;
   assign control_write = access_valid & access_write & (access_address == REG_CONTROL);
 
   assign start_accepted = control_write & access_command[0] & ~busy & settled;
   assign start_refused = control_write & access_command[0] & ~start_accepted;
-  assign abort_accepted = control_write & access_command[1] & busy;
+  assign abort_accepted = control_write & access_command[1] & busy & ~search_ended;
   assign field_refused = field_write & busy;
 
   // Start request, dropped once the core has seen it
@@ -68,15 +73,43 @@ module cde_ring_link import cde_pkg::*; (
       start_req <= 1'b0;
   end
 
+  // Request history
+  // A core that leaves reset while the request is high captures it again, up
+  // to three core cycles after the request drops. Its acknowledge shows here
+  // two ring edges later, so an acknowledge that falls before then does not
+  // end the search yet.
+  always_ff @(posedge clk) begin
+    if (reset)
+      request_history <= 2'b00;
+    else
+      request_history <= {request_history[0], start_req};
+  end
+
+  assign request_quiet = ~start_req & ~request_history[0] & ~request_history[1];
+
   // End of search
   always_ff @(posedge clk) begin
     if (reset)
-      ack_seen <= 1'b0;
-    else
-      ack_seen <= start_ack_sync;
+      acked <= 1'b0;
+    else if (start_ack_sync)
+      acked <= 1'b1;
+    else if (search_ended)
+      acked <= 1'b0;
   end
 
-  assign search_ended = ack_seen & ~start_ack_sync;
+  assign search_ended = acked & ~start_ack_sync & request_quiet;
+
+  // Start accepted since the last ring reset. A search that the core was
+  // already running at a ring reset may have taken an abort that the reset
+  // has cleared, so its end without results is given no outcome.
+  always_ff @(posedge clk) begin
+    if (reset)
+      own_start <= 1'b0;
+    else if (start_accepted)
+      own_start <= 1'b1;
+    else if (search_ended)
+      own_start <= 1'b0;
+  end
 
   // Abort level, held until the acknowledge falls
   always_ff @(posedge clk) begin
@@ -114,7 +147,7 @@ module cde_ring_link import cde_pkg::*; (
       done <= 1'b1;
     end else if (search_ended & ~done) begin
       aborted <= abort_req;
-      core_reset <= ~abort_req;
+      core_reset <= ~abort_req & own_start;
     end
   end
 

@@ -24,6 +24,7 @@ module cde_ring_registers import cde_pkg::*; (
   search_config_t next_fields;
   search_result_t results;
   logic           field_update;
+  logic           fields_restore;
   logic           fields_clk;
   logic           results_clk;
   logic [10:0]    trial_count_clamped;
@@ -32,7 +33,7 @@ module cde_ring_registers import cde_pkg::*; (
 
   // Field writes
   assign field_write = access_valid & access_write & (access_address >= REG_ETA_START) & (access_address <= REG_GUARD);
-  assign field_update = field_write & fields_open;
+  assign field_update = field_write & fields_open & ~reset;
 
   // Clamping
   always_comb begin
@@ -56,8 +57,25 @@ module cde_ring_registers import cde_pkg::*; (
       max_blocks_clamped = access_data[3:0];
   end
 
+  // The reset returns the fields one cycle after the request drops, because the
+  // core can still capture them for a few core cycles after that. A field
+  // write in the first cycle after the reset lands on the reset values.
+  always_ff @(posedge clk) begin
+    fields_restore <= reset;
+  end
+
   always_comb begin
-    next_fields = fields;
+    if (fields_restore) begin
+      next_fields.eta_start = 12'sd0;
+      next_fields.trial_count = 11'd256;
+      next_fields.block_count = 4'd1;
+      next_fields.max_blocks = 4'd4;
+      next_fields.ratio = 11'h180;
+      next_fields.guard = 10'd8;
+    end else begin
+      next_fields = fields;
+    end
+
     if (field_update) begin
       case (access_address)
         REG_ETA_START: next_fields.eta_start = access_data[11:0];
@@ -74,22 +92,13 @@ module cde_ring_registers import cde_pkg::*; (
   // Search fields
   cde_clock_gate fields_gate (
     .clk(clk),
-    .enable(reset | field_update),
+    .enable(fields_restore | field_update),
     .test_enable(scan_en),
     .gated_clk(fields_clk)
   );
 
   always_ff @(posedge fields_clk) begin
-    if (reset) begin
-      fields.eta_start <= 12'sd0;
-      fields.trial_count <= 11'd256;
-      fields.block_count <= 4'd1;
-      fields.max_blocks <= 4'd4;
-      fields.ratio <= 11'h180;
-      fields.guard <= 10'd8;
-    end else begin
-      fields <= next_fields;
-    end
+    fields <= next_fields;
   end
 
   assign config_out = fields;
