@@ -1,8 +1,8 @@
 // Ring half of the start, abort and result handshakes, with the status bits.
-// The core's synchronized acknowledge is the busy level: while it, our own
-// request or an unsettled search is present, field writes and starts are
-// refused. When the acknowledge falls, a search that delivered no results is
-// reported as aborted or as ended by a core reset.
+// Busy covers our own request, the core's synchronized acknowledge and a
+// search whose end is not yet settled, and while it is set field writes and
+// starts are refused. When the acknowledge falls, a search that delivered no
+// results is reported as aborted or as ended by a core reset.
 module cde_ring_link import cde_pkg::*; (
   input  logic       clk,
   input  logic       reset,
@@ -33,7 +33,6 @@ module cde_ring_link import cde_pkg::*; (
   logic [1:0] request_history;
   logic       request_quiet;
   logic       acked;
-  logic       own_start;
   logic       search_ended;
   logic       done;
   logic       aborted;
@@ -99,18 +98,6 @@ module cde_ring_link import cde_pkg::*; (
 
   assign search_ended = acked & ~start_ack_sync & request_quiet;
 
-  // Start accepted since the last ring reset. A search that the core was
-  // already running at a ring reset may have taken an abort that the reset
-  // has cleared, so its end without results is given no outcome.
-  always_ff @(posedge clk) begin
-    if (reset)
-      own_start <= 1'b0;
-    else if (start_accepted)
-      own_start <= 1'b1;
-    else if (search_ended)
-      own_start <= 1'b0;
-  end
-
   // Abort level, held until the acknowledge falls
   always_ff @(posedge clk) begin
     if (reset)
@@ -147,7 +134,7 @@ module cde_ring_link import cde_pkg::*; (
       done <= 1'b1;
     end else if (search_ended & ~done) begin
       aborted <= abort_req;
-      core_reset <= ~abort_req & own_start;
+      core_reset <= ~abort_req;
     end
   end
 
