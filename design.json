@@ -68,7 +68,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets,core_reset_status,capture_reset,ring_reset_fields",
       "+test=accuracy",
       "+test=control",
       "+test=ratio",
@@ -80,7 +80,7 @@
       "+test=stale +sram_random=7",
       "+test=handshake"
     ],
-    "seconds": 26,
+    "seconds": 27,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

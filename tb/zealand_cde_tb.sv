@@ -115,6 +115,25 @@ module zealand_cde_tb;
   always @(posedge ring_clk)
     ring_edge_cycle <= cycle;
 
+  // Ring edges by number, and the responses logged against the edge that took
+  // their request
+  longint unsigned ring_edges = 0;
+  longint unsigned previous_edge_cycle = 0;
+  logic response_logging = 1'b0;
+  logic [47:0] logged_frames [$];
+  longint unsigned logged_edges [$];
+  longint unsigned logged_cycles [$];
+
+  always @(posedge ring_clk) begin
+    if (response_logging && ring_out_valid && ring_out_data[47]) begin
+      logged_frames.push_back(ring_out_data);
+      logged_edges.push_back(ring_edges - 1);
+      logged_cycles.push_back(previous_edge_cycle);
+    end
+    previous_edge_cycle = cycle;
+    ring_edges++;
+  end
+
   // Design
   logic         rst_n = 1'b1;
   logic         ring_rst_n = 1'b1;
@@ -180,6 +199,7 @@ module zealand_cde_tb;
   // Reporting
   int errors = 0;
   string test_name = "workload";
+  string test_list[$];
 
   task automatic fail(input string text);
     errors++;
@@ -229,6 +249,9 @@ module zealand_cde_tb;
   logic [31:0] previous_est_value = 32'd0;
   longint unsigned ready_fall_cycle = 0;
   logic previous_ready = 1'b0;
+  longint unsigned ready_rise_cycles [$];
+  longint unsigned est_rise_edges = 0;
+  longint unsigned core_entered_edges = 0;
 
   always @(posedge clk) begin
     if (core_reset_now()) begin
@@ -250,11 +273,14 @@ module zealand_cde_tb;
     if (est_valid && !previous_est_valid) begin
       est_rises++;
       est_rise_cycle = cycle;
+      est_rise_edges = ring_edges;
     end
     if (!est_valid && previous_est_valid)
       est_fall_cycle = cycle;
     if (!smp_ready && previous_ready)
       ready_fall_cycle = cycle;
+    if (smp_ready && !previous_ready)
+      ready_rise_cycles.push_back(cycle);
     previous_est_valid = est_valid;
     previous_est_value = est_value;
     previous_ready = smp_ready;
@@ -264,6 +290,7 @@ module zealand_cde_tb;
       if (core_fall_edges == 2) begin
         core_in_reset = 1'b1;
         core_judged = 1'b1;
+        core_entered_edges = ring_edges;
         core_fall_edges = -1;
         // At power-up the bench counts reset edges from the first edge, so the
         // count restarts here, where the core has entered reset.
@@ -299,6 +326,17 @@ module zealand_cde_tb;
     deadline = $realtime + 2.0 * core_cycles * period_ns + 1.0e5;
     if (deadline > watchdog_deadline)
       watchdog_deadline = deadline;
+  endfunction
+
+  function automatic void split_tests(input string names, output string list[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
   endfunction
 
   // Resets
@@ -368,6 +406,11 @@ module zealand_cde_tb;
 
   task automatic wait_core_out_of_reset();
     while (core_in_reset)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_core_in_reset();
+    while (!core_in_reset)
       @(posedge clk);
   endtask
 
@@ -1493,6 +1536,559 @@ module zealand_cde_tb;
     run_case("trials1", 0, 1'b0);
   endtask
 
+  // Bounds on the ring's busy level, in ring cycles, and on the start capture, in
+  // core cycles
+  localparam int BUSY_RING_CYCLES = 8;
+  localparam int CORE_RESET_BUSY_RING_CYCLES = 8;
+  localparam int START_CORE_CYCLES = 8;
+
+  // Worst figures over a run
+  int worst_core_reset_busy = -1;
+  int worst_estimate_busy = -1;
+  int worst_abort_busy = -1;
+  int worst_start_ready = -1;
+
+  // Places the ring edges at a phase after a core edge, at least 30 ns ahead, and
+  // returns just after the first of them. align_ring_clock() may return at an edge
+  // before the aligned ones, so the wait runs on to the aligned time.
+  task automatic align_ring_phase(input realtime phase);
+    realtime rise;
+    rise = clk_rise_time + 30.0 + phase;
+    align_ring_clock(rise);
+    while ($realtime < rise)
+      @(posedge ring_clk);
+    #0.5;
+  endtask
+
+  // Streamed accesses
+  // One request in every ring cycle, with the responses taken from the log. put_access()
+  // returns the number of the edge that takes the request.
+  task automatic clear_log();
+    logged_frames.delete();
+    logged_edges.delete();
+    logged_cycles.delete();
+    response_logging = 1'b1;
+  endtask
+
+  task automatic put_access(input logic write, input logic [9:0] address, input logic [31:0] data,
+                            output longint unsigned taken_edge);
+    ring.put(ring.request(write, address, data));
+    taken_edge = ring_edges;
+  endtask
+
+  function automatic int logged_at(input longint unsigned taken_edge);
+    foreach (logged_edges[i])
+      if (logged_edges[i] == taken_edge)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic logic is_status_read(input int i);
+    return !logged_frames[i][46] && logged_frames[i][41:32] == REG_STATUS;
+  endfunction
+
+  function automatic logic is_start_write(input int i);
+    return logged_frames[i][46] && logged_frames[i][41:32] == REG_CONTROL;
+  endfunction
+
+  // STATUS in every ring cycle until a read shows busy low, and three reads more.
+  // found is that read's place in the log, or -1.
+  task automatic read_status_until_idle(input int limit, output int found);
+    longint unsigned taken;
+    int checked;
+    found = -1;
+    checked = logged_frames.size();
+    for (int i = 0; i < limit && found < 0; i++) begin
+      put_access(1'b0, REG_STATUS, 32'd0, taken);
+      for (; checked < logged_frames.size() && found < 0; checked++)
+        if (is_status_read(checked) && !logged_frames[checked][BUSY])
+          found = checked;
+    end
+    repeat (3)
+      put_access(1'b0, REG_STATUS, 32'd0, taken);
+    ring.idle();
+    ring.wait_cycles(2);
+    if (found < 0)
+      fail($sformatf("STATUS still busy after %0d reads in a row", limit));
+  endtask
+
+  // A start in every ring cycle until one is accepted. found is that write's place
+  // in the log, or -1. Starts taken up to the edge first_edge are not counted.
+  task automatic start_until_accepted(input int limit, input longint unsigned first_edge, output int found);
+    longint unsigned taken;
+    int checked;
+    found = -1;
+    checked = 0;
+    for (int i = 0; i < limit && found < 0; i++) begin
+      put_access(1'b1, REG_CONTROL, 32'd1, taken);
+      for (; checked < logged_frames.size() && found < 0; checked++)
+        if (is_start_write(checked) && logged_frames[checked][0] && logged_edges[checked] > first_edge)
+          found = checked;
+    end
+    ring.idle();
+    ring.wait_cycles(2);
+    if (found < 0)
+      fail($sformatf("no start accepted in %0d ring cycles", limit));
+  endtask
+
+  // Reads from place first up to place last - 1 must all be exactly want
+  task automatic check_status_reads(input int first, input int last, input logic [31:0] want, input string what);
+    for (int i = first; i < last; i++)
+      if (is_status_read(i) && logged_frames[i][31:0] != want) begin
+        fail($sformatf("%s: STATUS %h at ring edge %0d, expected %h", what, logged_frames[i][31:0], logged_edges[i], want));
+        return;
+      end
+  endtask
+
+  // Reads while busy: busy alone, and then busy and done once the results of a
+  // search that runs on have arrived
+  task automatic check_busy_reads(input int first, input int last, input logic may_finish, input string what);
+    logic finished;
+    finished = 1'b0;
+    for (int i = first; i < last; i++) begin
+      if (!is_status_read(i))
+        continue;
+      if (logged_frames[i][31:0] == status_word(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0) && may_finish)
+        finished = 1'b1;
+      else if (logged_frames[i][31:0] != status_word(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0) || finished) begin
+        fail($sformatf("%s: STATUS %h at ring edge %0d", what, logged_frames[i][31:0], logged_edges[i]));
+        return;
+      end
+    end
+  endtask
+
+  // smp_ready rise after a core cycle, waited for up to limit cycles; -1 if none
+  task automatic ready_rise_after(input longint unsigned after, input int limit, output longint signed rise);
+    rise = -1;
+    forever begin
+      foreach (ready_rise_cycles[i])
+        if (ready_rise_cycles[i] > after && ready_rise_cycles[i] <= after + limit && rise < 0)
+          rise = ready_rise_cycles[i];
+      if (rise >= 0 || cycle > after + limit)
+        break;
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic logic ready_rose_between(input longint unsigned after, input longint unsigned last_cycle);
+    foreach (ready_rise_cycles[i])
+      if (ready_rise_cycles[i] > after && ready_rise_cycles[i] <= last_cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A start just accepted at log place found must raise smp_ready within the bound.
+  // The search is then aborted, and busy must fall within the bound of the edge that
+  // takes the abort, in a read that shows aborted.
+  task automatic capture_then_abort(input int found, input string what);
+    longint signed rise;
+    longint unsigned taken;
+    int cycles;
+    int read;
+    logic refused;
+
+    ready_rise_after(logged_cycles[found], 40, rise);
+    if (rise < 0) begin
+      fail($sformatf("%s: smp_ready did not rise after the start taken at ring edge %0d", what, logged_edges[found]));
+      return;
+    end
+    cycles = rise - logged_cycles[found];
+    if (cycles > START_CORE_CYCLES)
+      fail($sformatf("%s: smp_ready rose %0d core cycles after the ring edge that took the start", what, cycles));
+    if (cycles > worst_start_ready)
+      worst_start_ready = cycles;
+
+    refused = 1'b0;
+    for (int i = found + 1; i < logged_frames.size(); i++)
+      if (is_start_write(i))
+        refused = 1'b1;
+    clear_log();
+    put_access(1'b1, REG_CONTROL, 32'd2, taken);
+    read_status_until_idle(60, read);
+    if (read < 0)
+      return;
+    if (logged_at(taken) < 0 || !logged_frames[logged_at(taken)][1])
+      fail($sformatf("%s: abort while busy not accepted", what));
+    cycles = logged_edges[read] - taken;
+    if (cycles > BUSY_RING_CYCLES)
+      fail($sformatf("%s: busy fell %0d ring cycles after the edge that took the abort", what, cycles));
+    if (cycles > worst_abort_busy)
+      worst_abort_busy = cycles;
+    check_status_reads(read, logged_frames.size(), status_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, refused),
+                       $sformatf("%s: after the abort", what));
+  endtask
+
+  task automatic print_bound_figures();
+    if (worst_start_ready >= 0)
+      $display("FIGURE start_ready_cycles %0d", worst_start_ready);
+    if (worst_abort_busy >= 0)
+      $display("FIGURE abort_busy_ring_cycles %0d", worst_abort_busy);
+    if (worst_estimate_busy >= 0)
+      $display("FIGURE estimate_busy_ring_cycles %0d", worst_estimate_busy);
+  endtask
+
+  // A core reset in mid-search must end it with core_reset set in the same read in
+  // which busy falls. Each step runs twice on the same edges: once with STATUS read
+  // in every ring cycle, and once with a start written in every ring cycle, which
+  // must not be accepted before the edge at which the reads showed core_reset.
+  task automatic test_core_reset_status();
+    logic ok;
+    longint unsigned base_edge;
+    longint signed ended_edge;
+    longint signed accepted_edge;
+    int found;
+    int cycles;
+    int worst;
+    realtime phase;
+
+    worst = -1;
+    for (int step = 0; step < 6; step++) begin
+      phase = step * 1.7;
+      ended_edge = -1;
+      for (int pass = 0; pass < 2; pass++) begin
+        begin_search("trials3", 0, ok);
+        if (!ok) begin
+          recover();
+          return;
+        end
+        wait_transfers(300, 5000);
+        align_ring_phase(phase);
+        base_edge = ring_edges;
+        clear_log();
+        fork
+          begin
+            ring.wait_cycles(2);
+            #(1.0 + step * 1.6);
+            assert_core_reset();
+            repeat (5) @(posedge clk);
+            release_core_reset();
+          end
+          if (pass == 0)
+            read_status_until_idle(60, found);
+          else
+            start_until_accepted(60, 0, found);
+        join
+        if (found < 0) begin
+          recover();
+          return;
+        end
+
+        if (pass == 0) begin
+          check_status_reads(0, found, status_word(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0),
+                             $sformatf("core reset in mid-search, step %0d, before busy fell", step));
+          check_status_reads(found, logged_frames.size(), status_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0),
+                             $sformatf("core reset in mid-search, step %0d, from the read in which busy fell", step));
+          for (int i = logged_frames.size() - 1; i >= 0; i--)
+            if (is_status_read(i) && logged_frames[i][CORE_RESET])
+              ended_edge = logged_edges[i] - base_edge;
+          cycles = logged_edges[found] - core_entered_edges + 1;
+          $display("step %0d: busy fell %0d ring cycles after the core entered reset, STATUS %h", step, cycles,
+                   logged_frames[found][31:0]);
+          if (cycles > CORE_RESET_BUSY_RING_CYCLES)
+            fail($sformatf("busy fell %0d ring cycles after the core entered reset", cycles));
+          if (cycles > worst)
+            worst = cycles;
+        end else begin
+          accepted_edge = logged_edges[found] - base_edge;
+          $display("step %0d: start accepted %0d ring edges after the aligned edge, core_reset read from edge %0d",
+                   step, accepted_edge, ended_edge);
+          if (ended_edge < 0 || accepted_edge < ended_edge)
+            fail($sformatf("start accepted at ring edge %0d after a core reset, before STATUS showed core_reset at edge %0d",
+                           accepted_edge, ended_edge));
+          capture_then_abort(found, $sformatf("start after a core reset, step %0d", step));
+        end
+      end
+    end
+    if (worst >= 0)
+      $display("FIGURE core_reset_busy_ring_cycles %0d", worst);
+    print_bound_figures();
+  endtask
+
+  // A core reset 0 to 26 core cycles after the core captures a start. Either the
+  // reset ends the start (core_reset, and smp_ready does not rise again for it), or
+  // the core captures the start again and it ends as done with its estimate. The
+  // even placements read STATUS in every ring cycle. The odd ones write a start in
+  // every ring cycle, which must not be accepted while the core runs a start that
+  // it captured again. The ring's phase moves by 0.37 ns at each placement.
+  task automatic test_capture_reset();
+    logic ok;
+    logic [31:0] response;
+    longint unsigned start_edge;
+    longint unsigned capture;
+    longint unsigned left;
+    longint signed rise;
+    logic recaptured;
+    logic read_mode;
+    int offset;
+    int found;
+    int cycles;
+    int worst;
+    int ended;
+    int survived;
+    int rises_before;
+    realtime phase;
+
+    load_case("trials1", ok);
+    if (!ok)
+      return;
+    configure_case();
+    worst = -1;
+    ended = 0;
+    survived = 0;
+    for (int placement = 0; placement < 54; placement++) begin
+      offset = placement % 27;
+      read_mode = placement % 2 == 0;
+      phase = placement * 0.37;
+      extend_watchdog(search_limit(0));
+      source.restart(0, 1'b1);
+      search_gaps = 0;
+      est_rises_at_start = est_rises;
+      est_high_at_start = est_valid;
+      rises_before = ready_rise_cycles.size();
+      left = 0;
+      align_ring_phase(phase);
+      clear_log();
+      fork
+        begin
+          ready_rise_after(cycle, 60, rise);
+          if (rise < 0) begin
+            fail($sformatf("placement %0d: the core did not capture the start", placement));
+          end else begin
+            capture = rise;
+            while (cycle < capture + offset)
+              @(posedge clk);
+            assert_core_reset();
+            source.restart(0, 1'b1);
+            repeat (4) @(posedge clk);
+            release_core_reset();
+            wait_core_out_of_reset();
+            left = core_left_cycle;
+          end
+        end
+        begin
+          put_access(1'b1, REG_CONTROL, 32'd1, start_edge);
+          if (read_mode)
+            read_status_until_idle(6000, found);
+          else
+            start_until_accepted(6000, start_edge, found);
+        end
+      join
+      if (found < 0 || left == 0) begin
+        recover();
+        return;
+      end
+      if (logged_at(start_edge) < 0 || logged_frames[logged_at(start_edge)][1:0] != 2'b01) begin
+        fail($sformatf("placement %0d: start not accepted", placement));
+        recover();
+        return;
+      end
+
+      recaptured = ready_rose_between(left, logged_cycles[found]);
+      $display("placement %0d: reset %0d cycles after the capture, %s, %s", placement, offset,
+               recaptured ? "start captured again" : "start ended", read_mode ? "reads" : "starts");
+      if (recaptured)
+        survived++;
+      else
+        ended++;
+
+      start_taken_cycle = logged_cycles[logged_at(start_edge)];
+      if (read_mode) begin
+        check_busy_reads(logged_at(start_edge) + 1, found, recaptured, $sformatf("placement %0d, before busy fell", placement));
+        if (recaptured) begin
+          check_status_reads(found, logged_frames.size(), status_word(1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0),
+                             $sformatf("placement %0d, start captured again, from the read in which busy fell", placement));
+          if (est_rises != est_rises_at_start + 1) begin
+            fail($sformatf("placement %0d: busy fell with est_valid risen %0d times", placement, est_rises - est_rises_at_start));
+          end else begin
+            cycles = logged_edges[found] - est_rise_edges + 1;
+            if (cycles > BUSY_RING_CYCLES)
+              fail($sformatf("placement %0d: busy fell %0d ring cycles after est_valid rose", placement, cycles));
+            if (cycles > worst_estimate_busy)
+              worst_estimate_busy = cycles;
+          end
+          check_search_cycles = 1'b0;
+          finish_search(1'b0);
+          check_search_cycles = 1'b1;
+        end else begin
+          check_status_reads(found, logged_frames.size(), status_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0),
+                             $sformatf("placement %0d, start ended, from the read in which busy fell", placement));
+          cycles = logged_edges[found] - core_entered_edges + 1;
+          if (cycles > CORE_RESET_BUSY_RING_CYCLES)
+            fail($sformatf("placement %0d: busy fell %0d ring cycles after the core entered reset", placement, cycles));
+          if (cycles > worst)
+            worst = cycles;
+          repeat (100) @(posedge clk);
+          if (ready_rose_between(left, cycle))
+            fail($sformatf("placement %0d: smp_ready rose after the start was reported as ended by the core reset", placement));
+          if (est_rises != est_rises_at_start)
+            fail($sformatf("placement %0d: est_valid rose for a start ended by the core reset", placement));
+        end
+      end else begin
+        if (recaptured && !(est_rises > est_rises_at_start && est_rise_cycle <= logged_cycles[found]))
+          fail($sformatf("placement %0d: start accepted at ring edge %0d while the core ran the start it captured again",
+                         placement, logged_edges[found]));
+        if (est_rises > est_rises_at_start) begin
+          check_value($sformatf("placement %0d: est_value", placement), est_value, expected[X_ESTIMATE]);
+          check_value($sformatf("placement %0d: est_valid rises", placement), est_rises, est_rises_at_start + 1);
+        end
+        capture_then_abort(found, $sformatf("placement %0d", placement));
+      end
+    end
+    $display("%0d starts ended by the reset, %0d captured again", ended, survived);
+    if (ended == 0 || survived == 0)
+      fail("the placements did not give both outcomes");
+    if (worst >= 0)
+      $display("FIGURE capture_reset_busy_ring_cycles %0d", worst);
+    print_bound_figures();
+  endtask
+
+  // Search fields for the ring reset run, all away from their reset values. Two
+  // blocks put the request for the second block, whose timing gives the trial
+  // count, well ahead of est_valid.
+  localparam int FIELD_ETA_START = 204;
+  localparam int FIELD_TRIAL_COUNT = 3;
+  localparam int FIELD_BLOCK_COUNT = 2;
+  localparam int FIELD_MAX_BLOCKS = 2;
+  localparam int FIELD_RATIO = 487;
+  localparam int FIELD_GUARD = 1;
+
+  task automatic write_search_fields();
+    write_field(REG_ETA_START, FIELD_ETA_START);
+    write_field(REG_TRIAL_COUNT, FIELD_TRIAL_COUNT);
+    write_field(REG_BLOCK_COUNT, FIELD_BLOCK_COUNT);
+    write_field(REG_MAX_BLOCKS, FIELD_MAX_BLOCKS);
+    write_field(REG_RATIO, FIELD_RATIO);
+    write_field(REG_GUARD, FIELD_GUARD);
+  endtask
+
+  function automatic longint unsigned field_block_gap();
+    return (49152 + multipliers - 1) / multipliers + (8192 + multipliers - 1) / multipliers
+           + FIELD_TRIAL_COUNT * ((4096 + multipliers - 1) / multipliers) + GAP_TAIL;
+  endfunction
+
+  // smp_ready must rise for the second block exactly field_block_gap() cycles after
+  // the last beat of the first
+  task automatic check_second_block(input string what, output logic ok);
+    realtime deadline;
+    deadline = $realtime + (2000 + field_block_gap()) * period_ns;
+    while (!(source.blocks_done >= 1 && source.ready_seen_after_last) && $realtime < deadline)
+      #(period_ns * 100);
+    ok = source.blocks_done >= 1 && source.ready_seen_after_last;
+    if (!ok) begin
+      fail($sformatf("%s: no request for a second block within %0d cycles", what, 2000 + field_block_gap()));
+      return;
+    end
+    check_value($sformatf("%s: smp_ready gap before the second block", what), source.ready_gap[1], field_block_gap());
+  endtask
+
+  // A ring reset while a start waits for the core in reset. ring_rst_n falls 1 ns
+  // after a ring edge, so the ring clears its request at the third edge after that,
+  // and rst_n rises 2 to 12 ns ahead of that edge in 0.1 ns steps. The start may be
+  // lost, or the core may capture it, and then it must run on the fields written
+  // for it. A first search with no resets runs to its end as the reference. The
+  // others stop with a core reset once the second block's request has shown the
+  // trial and block counts.
+  task automatic test_ring_reset_fields();
+    logic ok;
+    logic [31:0] response;
+    logic [31:0] status;
+    logic [31:0] reference [0:3];
+    longint unsigned control_cycle;
+    longint unsigned latency;
+    longint signed rise;
+    longint signed coarse_eta8;
+    longint unsigned released;
+    realtime lead;
+    realtime base;
+    int ran;
+    int lost;
+
+    if (source.load({case_folder, "/ratio_pass_beats.hex"}, 2) == 0)
+      return;
+    case_name = "ring reset fields";
+
+    // Reference search
+    write_search_fields();
+    source.restart(0, 1'b1);
+    ring.wait_cycles(1);
+    extend_watchdog(3 * field_block_gap() + 40000);
+    est_rises_at_start = est_rises;
+    send_control(32'd1, response, control_cycle);
+    check_value("reference start, response", response[1:0], 1);
+    check_second_block("reference search", ok);
+    wait_estimate(field_block_gap() + 40000, ok);
+    if (!ok) begin
+      recover();
+      return;
+    end
+    check_value("reference search: blocks taken", source.blocks_done, FIELD_BLOCK_COUNT);
+    latency = est_rise_cycle - source.last_beat_cycle[1];
+    check_value("reference search: cycles from the last beat to est_valid", latency,
+                field_block_gap() - GAP_TAIL + (RESCAN_TRIALS * ((4096 + multipliers - 1) / multipliers)) + LATENCY_TAIL);
+    wait_status(32'h3F, status_word(1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0), 200, "done after the reference search", status);
+    for (int i = 0; i < 4; i++)
+      ring_read(REG_ESTIMATE + i, reference[i]);
+    check_value("reference ESTIMATE against est_value", reference[0], est_value);
+    check_value("reference SEARCH blocks used", reference[3][19:16], FIELD_BLOCK_COUNT);
+    if (reference[3][9:0] >= FIELD_TRIAL_COUNT)
+      fail($sformatf("reference peak trial %0d outside %0d trials", reference[3][9:0], FIELD_TRIAL_COUNT));
+    coarse_eta8 = 8 * (FIELD_ETA_START + longint'(reference[3][9:0]));
+    if ($signed(est_value[15:0]) < coarse_eta8 - 8 || $signed(est_value[15:0]) > coarse_eta8 + 8)
+      fail($sformatf("reference estimate %0d is outside the rescan around %0d", $signed(est_value[15:0]), coarse_eta8));
+    $display("reference: estimate %h, PEAK %h, RUNNER %h, SEARCH %h", reference[0], reference[1], reference[2], reference[3]);
+
+    ran = 0;
+    lost = 0;
+    for (int step = 0; step <= 100; step++) begin
+      lead = 2.0 + step * 0.1;
+      wait_status(32'h1, 32'h0, 200, "idle before the next release", status);
+      write_search_fields();
+      source.restart(0, 1'b1);
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_core_in_reset();
+      send_control(32'd1, response, control_cycle);
+      check_value($sformatf("start %0d with the core in reset, response", step), response[1:0], 1);
+
+      // Both resets, timed from an aligned ring edge
+      align_ring_phase(0.3);
+      base = $realtime - 0.5;
+      #(base + 1.0 - $realtime);
+      ring_rst_n = 1'b0;
+      forget_results();
+      #(base + 30.0 - lead - $realtime);
+      rst_n = 1'b1;
+      released = cycle;
+      #(base + 48.8 - $realtime);
+      ring_rst_n = 1'b1;
+      extend_watchdog(field_block_gap() + 5000);
+      ready_rise_after(released, 60, rise);
+      ring.wait_cycles(8);
+
+      if (rise < 0) begin
+        lost++;
+        expect_register(REG_STATUS, 32'd0, $sformatf("STATUS after release %0d lost the start", step));
+        if (ready_rose_between(released, cycle))
+          fail($sformatf("release %0d: smp_ready rose late", step));
+        continue;
+      end
+
+      ran++;
+      check_second_block($sformatf("rst_n %0.1f ns ahead of the clearing edge", lead), ok);
+      if (!ok) begin
+        recover();
+        continue;
+      end
+      assert_core_reset();
+      repeat (2) @(posedge clk);
+      release_core_reset();
+      wait_core_out_of_reset();
+    end
+    $display("%0d releases ran the search, %0d lost the start", ran, lost);
+    if (ran == 0 || lost == 0)
+      fail("the releases did not give both outcomes");
+  endtask
+
   // Main
   initial begin
     for (int i = 0; i < 32; i++) begin
@@ -1512,21 +2108,34 @@ module zealand_cde_tb;
     reset_all();
     read_ident();
 
-    case (test_name)
-      "workload": test_workload();
-      "accuracy": test_accuracy();
-      "fullscale": test_fullscale();
-      "ratio": test_ratio();
-      "trials": test_trials();
-      "edges": test_edges();
-      "stale": test_stale();
-      "handshake": test_handshake();
-      "stalls": test_stalls();
-      "framing": test_framing();
-      "control": test_control();
-      "resets": test_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests in turn, each from both resets
+    split_tests(test_name, test_list);
+    foreach (test_list[t]) begin
+      if (t > 0) begin
+        source.restart(0, 1'b0);
+        reset_all();
+        read_ident();
+      end
+
+      case (test_list[t])
+        "workload": test_workload();
+        "accuracy": test_accuracy();
+        "fullscale": test_fullscale();
+        "ratio": test_ratio();
+        "trials": test_trials();
+        "edges": test_edges();
+        "stale": test_stale();
+        "handshake": test_handshake();
+        "stalls": test_stalls();
+        "framing": test_framing();
+        "control": test_control();
+        "resets": test_resets();
+        "core_reset_status": test_core_reset_status();
+        "capture_reset": test_capture_reset();
+        "ring_reset_fields": test_ring_reset_fields();
+        default: fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+    end
 
     ring.wait_cycles(4);
     if (all_errors() == 0) begin
