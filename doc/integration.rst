@@ -277,7 +277,9 @@ and ``ETA_START + TRIAL_COUNT`` symbols.
 
 The model holds the estimate within one eighth of a symbol for eta from
 -320.43 to 250.2 symbols, at a roll-off of 0.3 without noise and at 0.5 with
-a matched receive filter at 10 dB SNR (the model's accuracy tests). The error
+a matched receive filter and noise (the model's accuracy tests). The noise is
+white, 10 dB below the signal power per polarization over the band sampled at
+two samples per symbol, and is added before the matched receive filter. The error
 grows as the roll-off falls (``runs/accuracy.rst``, 64 searches a case at the
 register defaults). At a roll-off of 0.1 the largest error is 0.98 symbol with
 the transmit filter alone and 1.3 to 1.9 symbols with a matched receive

@@ -53,7 +53,8 @@ carries ``smp_last``, and the beat after that is beat 0. ``smp_ready`` stays
 high while beats are discarded. For example, when the core alone is reset
 after 500 beats of a block and the source keeps its place, the next search
 counts that block's beat 500 as its beat 0, sees the marker early on its
-beat 523, drops those 524 beats, and takes the source's next block whole. The framing error is cleared when a search starts.
+beat 523, drops those 524 beats, and takes the source's next block whole.
+The framing error is cleared when a search starts and by a core reset.
 
 Estimate
 --------
@@ -89,7 +90,8 @@ Cycles without ``ring_in_valid`` give cycles without ``ring_out_valid``.
 Response data. For a read it is the register's value at the capturing edge.
 For a write to a field it is the field's value after the write, so a refused
 write returns the unchanged value. For a write to ``CONTROL`` it has bit 0 set
-if a start was accepted and bit 1 set if an abort was accepted.
+if a start was accepted and bit 1 set if an abort was accepted. For a write
+to a read-only register or an unlisted address it is what a read returns.
 
 Registers
 ---------
@@ -132,7 +134,7 @@ becomes 1.
 ===  ===========  =================================================================================================
 bit  name         meaning
 ===  ===========  =================================================================================================
-0    busy         a start is pending, a search runs, or an abort is still held (request, acknowledge or abort high)
+0    busy         a start is pending, a search runs, or an abort is still held, until the search's outcome is set
 1    done         the last search delivered its results
 2    frame_error  the core's sticky framing error, through a synchronizer
 3    aborted      the last search ended by an abort
@@ -147,24 +149,32 @@ therefore returns the count of the last finished search.
 Start, busy and abort
 ---------------------
 
-A start is accepted when the ring is idle: no request pending, the
-synchronized acknowledge low, and at least two ``ring_clk`` cycles since the
-ring reset released. An accepted start raises the request, clears ``done``,
-``aborted``, ``core_reset`` and ``refused``, and sets ``busy``. The core
-captures the search fields when the synchronized request arrives and raises
-its acknowledge, which it holds until the search has ended and the request
-has dropped. The ring drops its request when it sees the acknowledge.
+A start is accepted when ``busy`` is clear and at least two ``ring_clk``
+cycles have passed since the ring reset released. An accepted start raises
+the request, clears ``done``, ``aborted``, ``core_reset`` and ``refused``, and
+sets ``busy``. The core captures the search fields when the synchronized
+request arrives and raises its acknowledge, which it holds until the search
+has ended and the request has dropped. The ring drops its request when it
+sees the acknowledge.
+
+The ring takes the fall of the synchronized acknowledge as the end of the
+search once its request has been low for two ``ring_clk`` edges. That is long
+enough for the acknowledge of any capture of the request to show, so an
+acknowledge that falls and rises again within that time does not end the
+search. At the next edge the ring sets the outcome bits and ``busy`` falls.
 
 While ``busy`` is set, writes to the search fields (0x004 to 0x009) and
 starts are refused and set ``refused``. Reads are always served.
 
-An abort is accepted only while ``busy`` is set. The core then ends the
+An abort is accepted while ``busy`` is set, except in its last cycle, in
+which the ring has seen the end of the search. The core then ends the
 search at once: ``smp_ready`` falls, no estimate is given, and no results are
-sent. The ring sets ``aborted`` when the acknowledge falls, and drops the abort
-level in the same cycle. ``busy`` stays set until the abort level has dropped,
+sent. The ring sets ``aborted`` at the end of the search, and drops the abort
+level on the same edge. ``busy`` stays set until the abort level has dropped,
 so a new start can never reach the core beside a stale abort. An abort that reaches
 the core after the results have been loaded (52 cycles before ``est_valid``)
-is too late: the search finishes normally and delivers its estimate. An abort
+is too late: the search finishes normally, delivers its estimate and is
+reported as ``done``, with ``aborted`` clear. An abort
 while idle is ignored. A write with both bits set starts when idle. When busy it
 aborts, and its start bit counts as a refused start, so ``refused`` is set.
 
@@ -184,18 +194,24 @@ The reset pins are asynchronous. Each domain enters reset at the second
 rising edge of its clock after its reset pin falls, and leaves reset at the
 fourth rising edge after the pin rises. Either can come one edge later when
 the pin changes inside the setup window of the first edge. Below, "enters
-reset" and "leaves reset" mean these edges. A pulse on a reset pin is held
-inside the block until it has passed through, even when it is shorter than a
-clock cycle or the clock is stopped.
+reset" and "leaves reset" mean these edges. Outside test mode, a pulse on a
+reset pin is held inside the block until it has passed through, even when it
+is shorter than a clock cycle or the clock is stopped.
 
 Core reset alone (``rst_n`` low). A beat that transfers at or before the
 edge at which the core enters reset is taken and then lost with its block.
 Just after that edge ``smp_ready`` and ``est_valid`` fall, and no beat
-transfers until the core has left reset. The search ends, ``est_value``
-clears, and the acknowledge drops. The ring sees the acknowledge fall without
-results and sets ``core_reset``. A start request that is pending when the
+transfers until the core has left reset. ``est_value`` reads 0 from the next
+edge. In the cycle between it may show the old value or, when the core enters
+reset at the edge at which the estimate loads, that estimate (with
+``est_valid`` held low). The search ends and the acknowledge drops. The ring
+sees the acknowledge fall without results and sets ``core_reset``, and
+``busy`` falls on the same edge. A start request that is pending when the
 core leaves reset is captured through the request synchronizer, so
-``smp_ready`` rises within the bound given below. The result holding
+``smp_ready`` rises within the bound given below. A core reset before the
+ring has seen the acknowledge and dropped its request either ends the start,
+reported as ``core_reset``, or leaves it pending, and the core captures it
+again after the reset. It never does both. The result holding
 registers have no reset and load only at the end of a search, so a core
 reset during the result handshake cannot change results that the ring may
 already be capturing.
@@ -209,10 +225,19 @@ to their reset values and the ring's half of both handshakes returns to idle.
 A search in the core runs on. The node takes frames from the fifth
 ``ring_clk`` rising edge after ``ring_rst_n`` rises, the first edge after the
 ring has left reset. Frames that arrive earlier are dropped. For two cycles
-after that the ring refuses starts while the acknowledge synchronizer
-refills, so a start is accepted from the seventh edge, and while the core's
-search is still running it stays busy. The results of that search arrive as
-usual.
+after that the acknowledge synchronizer refills. ``STATUS`` then reads
+``busy`` 0 even while a search runs in the core, a field write is taken, a
+start is refused and an abort is not accepted. From the seventh edge ``busy``
+shows a search that is still running, and starts and aborts are handled as
+usual. The results of that search arrive as usual.
+
+The search fields hold their values for one ``ring_clk`` cycle after the
+edge at which the reset drops the request, and take their reset values at
+the next edge. The core can capture a request up to three core cycles after
+it drops, so a start that waits for the core at a ring reset either runs with
+the fields written for it or is lost. After a test-mode pulse that spans a
+single edge, that cycle is the first one out of reset: a read in it returns
+the reset values, and a field write in it is applied to them.
 
 A core reset while the result handshake runs, before ``est_valid``, ends in
 one of two ways, depending on where the ring's clock edges fall: the ring has
@@ -221,21 +246,30 @@ already captured the results and reports ``done``, or it has not and reports
 reset while idle changes no ring status.
 
 In test mode (``test_mode`` high) the reset pins drive the resets directly,
-so each domain enters and leaves reset with its pin, and the node takes a
-frame at the first ``ring_clk`` edge after ``ring_rst_n`` rises.
+so each domain enters and leaves reset with its pin, and a pulse acts only at
+the clock edges that it spans. The node takes a frame at the first
+``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Timing across the clock domains
 -------------------------------
 
 Crossings go through two-flop synchronizers, so these events have bounds
 rather than exact cycles. The bounds hold with both clocks at their
-functional periods and are what the bench checks.
+functional periods and no reset between the two events, and are what the
+bench checks. After a ring reset across the result handshake, ``busy`` falls
+only once the ring has taken the results again.
 
 ==================================================  ===================================
 event                                               bound
 ==================================================  ===================================
+``smp_ready`` high after the ring edge that takes   within 8 core cycles
+a start
 ``smp_ready`` low after the ring edge that takes    within 8 core cycles
 an abort
+``busy`` low after ``est_valid`` rises, or after     within 8 ``ring_clk`` cycles
+the ring edge that takes an abort
+``busy`` low after the core enters reset, when the  within 8 ``ring_clk`` cycles
+reset ends the search
 ``est_valid`` low after the ring edge that takes    within 16 core cycles
 a start
 ``SEARCH_CYCLES`` against the span from the ring    0 to 8 cycles shorter

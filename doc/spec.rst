@@ -410,8 +410,13 @@ the setup window of the first edge). In test mode (``test_mode`` high) the
 synchronizer and the plain stages are bypassed and the pin drives the reset.
 
 A reset of one domain alone returns that domain's half of every handshake to
-idle, and the other half follows. What each reset does at the ports is given
-in :doc:`interface`.
+idle, and the other half follows. A level or bus that the other domain may
+still act on changes only once it no longer can. The core can capture a start
+request up to three core cycles after the request drops, so the ring judges
+the end of a search only after its request has been low for two ``ring_clk``
+edges, and a ring reset returns the search fields one ``ring_clk`` cycle after
+it drops the request. The result holding registers have no reset at all.
+What each reset does at the ports is given in :doc:`interface`.
 
 Clock gating
 ------------
