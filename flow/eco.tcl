@@ -147,9 +147,40 @@ global_connect
 check_placement
 
 # Detailed route of the nets without wires
+# A pin beside a new or moved cell can lose its access points although its own
+# net was not touched, and the router then stops (DRT-1231 on the twelfth
+# pass, a scan flop's SE pin). The wires of each named pin's net are removed
+# too and the route runs again, three times at most.
 set trunk_layers {M6 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
-detailed_route -output_drc $build_dir/${output}_drc.rpt -output_maze $build_dir/${output}_maze.log -verbose 1
+set route_command [list detailed_route -output_drc $build_dir/${output}_drc.rpt \
+  -output_maze $build_dir/${output}_maze.log -verbose 1]
+set route_tries 0
+while {[catch {tee -file $build_dir/${output}_route.log $route_command} message]} {
+  incr route_tries
+  set channel [open $build_dir/${output}_route.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$route_tries > 3 || $pins eq {}} {
+    error $message
+  }
+
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL"} {
+      error "ECO route: no pin $pin in the block"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO route, round $round: wires of [$net getName] removed for $pin without access"
+  }
+}
 
 set drc_count 0
 if {[file exists $build_dir/${output}_drc.rpt]} {
