@@ -66,3 +66,9 @@ pass11,d549cb4,global_route,4.7,0.0,15.0,0,,7595.6
 pass11,d549cb4,route,-8.9,-12.7,-6.1,,0,7595.6
 pass11,d549cb4,eco_1,6.1,0.0,5.0,,0,7597.2
 pass11,d549cb4,eco,6.1,0.0,5.0,,0,7597.2
+pass12,edd6b3c,stitch,5.8,0.0,15.1,,,7301.6
+pass12,edd6b3c,cts,0.5,0.0,9.1,,,7601.8
+pass12,edd6b3c,global_route,5.3,0.0,15.0,0,,7760.5
+pass12,edd6b3c,route,-1.0,-1.0,-4.7,,0,7760.5
+pass12,9bd25b4,eco_1,9.8,0.0,2.3,,0,7761.5
+pass12,9bd25b4,eco,9.8,0.0,2.4,,0,7761.5
