@@ -421,10 +421,12 @@ The spares come in clusters of 23 cells in the design's own sizes: 2
 one ``AO22x1``, one tie-low and one tie-high cell. The two clusters nearest
 the ring registers also hold 4 ``SDFHx1`` on ``ring_clk``. The clusters
 follow the registers outside the multipliers, about one for each 250 of
-them, because no change would close in the multipliers. On release 1.2's
-placement (the eleventh pass) this gives 25 clusters, five of them in the north-east around the
-ring node, configuration and sequencer, so the field
-has 50 spare flops on ``clk`` and 8 on ``ring_clk``. The spare stage of each
+them, because no change would close in the multipliers. On the twelfth
+pass's placement this gives 22 clusters, four of them in the north-east
+around the ring node, configuration and sequencer, so the field has 44 spare
+flops on ``clk`` and 8 on ``ring_clk``. None stands in the middle of the band
+between the macro rows (x from 84 to 175 um), and a register there can be
+57.2 um from the nearest cluster. The spare stage of each
 base writes its own field to ``build/zealand_cde/spares.txt``.
 
 The eight ``ring_clk`` flops limit the field to four status bits from core

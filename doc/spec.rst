@@ -650,18 +650,19 @@ registers at placement gets one cluster for each 250 of them, each at the
 centroid of an equal share of them along x. So the clusters follow the
 control logic and its density: the datapath band between the macro rows,
 ingest in the east, the north-east with the ring node, configuration and
-sequencer (five clusters within 35 um), and the west with the peak search
-and score logic. A centroid
+sequencer, and the west with the peak search and score logic. A centroid
 within 12 um of an SRAM pin channel's mouth (where the bank gate and its tap
 stand), inside or beside a macro row, or within 10 um of the clock root at
 the spectrum banks' centroid moves to the nearest register of its share
-clear of those. On the tenth pass's placement this gives 25 clusters, 583
-cells (50 of them ties) and 65.2 um^2, 0.9% of the cell area. The farthest
-register outside the multipliers is 27.2 um from its nearest cluster
-(Manhattan), and the farthest ``ring_clk`` register 40.3 um from a ring
-cluster. A state machine arc of about 18 gates takes most of the AND, OR,
-AO and OA cells of two north-east clusters, and leaves three more there for
-a second change.
+clear of those. On the twelfth pass's placement this gives 22 clusters, 514
+cells (44 of them ties) and 57.8 um^2, 0.7% of the cell area. No square of
+the column from x = 106 to 142 um holds 40 such registers, and no cluster
+stands between x = 84 and 175 um, so the farthest register outside the
+multipliers is 57.2 um from its nearest cluster (Manhattan), against 27.2 um
+on release 1.2's placement. The farthest ``ring_clk`` register is 25.2 um
+from a ring cluster. A state machine arc of about 18 gates takes most of the
+AND, OR, AO and OA cells of two north-east clusters, and leaves three more
+there for a second change.
 
 Timing of a change. Joined to an existing path, a change adds its own cells
 and wire: about 35 ps a gate level and about 1 ps for each um of detour at
