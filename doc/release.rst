@@ -1,6 +1,129 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the ring half of the start handshake mended
+across resets. The ports, registers, timing budgets, outline and the use of
+the block (:doc:`integration`) are those of release 1.2, and the LEF view is
+unchanged. What a ring controller sees changes in three cases of
+:doc:`interface`, Start, busy and abort and Resets:
+
+* After a core reset that ends a search, ``busy`` falls on the edge that
+  sets ``core_reset``. In release 1.2 STATUS read 0 for one ring cycle in
+  between, and a start written then was accepted and hid the outcome.
+* A core reset just after the core captures a start either ends the start
+  (``core_reset``) or leaves it to be captured again, and it ends as
+  ``done``. In release 1.2 one start could be reported both ways, and a
+  second start could be accepted while the core ran the first.
+* A start that waits for the core at a ring reset runs with the fields
+  written for it or not at all. In release 1.2 it could run on the fields'
+  reset values.
+
+An abort written in the last cycle of ``busy`` is ignored, because the
+search has already ended then. Each case has a bench test that fails on
+release 1.2's RTL (``runs/handshake_resets.rst``).
+
+Release 1.3 is the twelfth layout pass, a new layout of commit 9bd25b4 (RTL
+of edd6b3c) in a fresh clone with an empty build folder, ``make signoff
+THREADS=10 RUN=pass12`` (``runs/pass12.rst``). The sign-off command's
+release run on that database, ``signoff run signoff/zealand_cde.toml
+--release`` from commit 3264bf2, gives SIGNOFF PASS with nothing pending: 31
+checks pass, and ``frozen``, ``antenna`` and ``levels`` are not applicable.
+The main figures are those of the recorded run on the same database
+(``runs/signoff.csv``, recorded from commit 0c29c6f). The release is tagged
+``v1.3``. It differs from 9bd25b4 in records, documents and the committed
+views, which are that database's. A fresh clone at the release commit
+rebuilds the database with ``make signoff THREADS=10``, and the other
+commands of "Rebuilding the release" below apply as written.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Ring link (``rtl/cde_ring_link.sv``). ``busy`` includes a flag that holds
+  from the acknowledge until the end of the search is settled, the end is
+  judged only once the request has been low for two ``ring_clk`` edges, and
+  an abort is refused in the cycle that settles the end.
+* Ring registers (``rtl/cde_ring_registers.sv``). A ring reset returns the
+  search fields one cycle after it drops the request, and a field write in
+  the first cycle after the reset lands on the reset values. The reason of
+  the fields crossing in ``signoff/zealand_cde.toml`` says so.
+* Bench. Three tests, ``core_reset_status``, ``capture_reset`` and
+  ``ring_reset_fields``, run in the ``resets`` run, since the sign-off
+  command allows twelve bench runs. They also check the new bounds of the
+  timing table in :doc:`interface`.
+* ECO rounds (``flow/eco.tcl``). The router stopped the first round on a
+  pin without access points (DRT-1231). The round now removes the wires of
+  that pin's net and routes again.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are from the eleventh pass's recorded run (commit
+5396b17), release 1.3's from the twelfth pass's (commit 0c29c6f), unless a
+row names another run.
+
+============================  ======================  ======================
+figure                        release 1.2             release 1.3
+============================  ======================  ======================
+setup slack, SS               +6.1 ps                 +9.8 ps
+hold slack, SS / FF           +5.0 / +5.1 ps          +22.7 / +2.4 ps
+shift setup / hold            +622 / +5.0 ps          +659 / +2.4 ps
+port skew                     23.3 ps                 22.5 ps
+insertion, SS / TT / FF       315.2 / 247.5 / 211.6   305.7 / 247.0 / 216.6
+skew, SS / TT / FF            50.5 / 39.2 / 35.0      51.4 / 47.8 / 48.2
+clock branches over 20 ps     2 gates                 3 SRAMs
+clock pin slew, TT            28.7 ps                 32.2 ps
+IR drop, VSS / VDD            1.08% / 0.88%           1.31% / 1.19%
+power, workload               98.4 mW                 99.2 mW
+SLVT share                    8.4%                    7.6%
+synthesized cells             49,774                  51,115
+placed cells                  55,381                  56,827
+cell area                     7,597.2 um2             7,761.5 um2
+spare field                   583 cells, 25 clusters  514 cells, 22 clusters
+spare field power, TT         0.055 mW                0.049 mW
+function                      12 tests, 12 runs       15 tests, 12 runs
+DRC, LVS                      0, LVS passes           0, LVS passes
+read-back                     17 checks pass          17 checks pass
+============================  ======================  ======================
+
+The power figures and the IR drop rest on the SRAM's typical-only view and
+are estimates. Coverage is 99.7% of lines and 99.0% of branches, and 26 of
+30 mutants are caught, 19 of 20 in control logic.
+
+What is open
+~~~~~~~~~~~~
+
+The points of release 1.2 on scan of the spare flops and hold repair in a
+metal-only change, and those of release 1.1 below, stand.
+
+* Clock branches. Three SRAM branches end more than 20 ps late against the
+  registers' mean after extraction at SS: score bank 0 (+25.9 ps), spectrum
+  bank 3 (+24.1 ps) and spectrum bank 15 (+22.6 ps). The clock gate
+  branches are all within 17.3 ps now. The skew keeps 28.6 ps of margin.
+* Hold at FF is +2.4 ps, below the flow's repair margin of 5 ps, which the
+  second ECO round could not restore.
+* The spare field follows the placement, and on this one it has no cluster
+  between x = 84 and 175 um. A register there can be 57.2 um from the
+  nearest cluster, which adds detour to a change there. The metal-only
+  change stage was rehearsed on release 1.2's database only, at commit
+  9c78d8d.
+* Synthesis gives 2.7% more cells than for release 1.2's RTL, which the
+  three new flip-flops do not explain. The cause was not analysed.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit ffe8248 (tag ``v1.2``), whose database was built from
+commit d549cb4. A fresh clone checked out at ffe8248 rebuilds it with the
+commands of "Rebuilding the release" below, in an empty build folder. Its
+locked files are equal to today's lock, which no longer holds the top-level
+bench. It was not rebuilt for this release. The metal-only change rehearsal
+(``make metal-eco eco-rehearsal-bench metal-eco-signoff``, with
+``tests/cases/eco_rehearsal.patch``) runs at commit 9c78d8d on release 1.2's
+database.
+
 Release 1.2
 -----------
 

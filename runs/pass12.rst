@@ -1,5 +1,5 @@
 Twelfth pass: the mended ring handshake, laid out anew
-=====================================================
+======================================================
 
 The twelfth pass is a new layout of the RTL with the ring handshake mends
 (commit edd6b3c, ``runs/handshake_resets.rst``). It changes no constraint
@@ -38,16 +38,16 @@ each stage. The pass as a whole is a build of commit 9bd25b4.
 Stages
 ------
 
-==============  ==========================  ==========================
-stage           eleventh pass: WNS/TNS/hold twelfth pass: WNS/TNS/hold
-==============  ==========================  ==========================
-stitch          -28.6 / -269.2 / +14.1      +5.8 / 0.0 / +15.1
-cts             0.0 / 0.0 / +9.9            +0.5 / 0.0 / +9.1
-global route    +4.7 / 0.0 / +15.0          +5.3 / 0.0 / +15.0
-route           -8.9 / -12.7 / -6.1         -1.0 / -1.0 / -4.7
-ECO round 1     +6.1 / 0.0 / +5.0           +9.8 / 0.0 / +2.3
-ECO, final      +6.1 / 0.0 / +5.0           +9.8 / 0.0 / +2.4
-==============  ==========================  ==========================
+==============  ============================  ============================
+stage           eleventh pass: WNS/TNS/hold   twelfth pass: WNS/TNS/hold
+==============  ============================  ============================
+stitch          -28.6 / -269.2 / +14.1        +5.8 / 0.0 / +15.1
+cts             0.0 / 0.0 / +9.9              +0.5 / 0.0 / +9.1
+global route    +4.7 / 0.0 / +15.0            +5.3 / 0.0 / +15.0
+route           -8.9 / -12.7 / -6.1           -1.0 / -1.0 / -4.7
+ECO round 1     +6.1 / 0.0 / +5.0             +9.8 / 0.0 / +2.3
+ECO, final      +6.1 / 0.0 / +5.0             +9.8 / 0.0 / +2.4
+==============  ============================  ============================
 
 Slacks are in ps on the flow's own timing, setup at the slow corner and hold
 at the fast one. Stage times (8 threads on the eleventh pass, 10 here, with
@@ -196,3 +196,18 @@ gives the spare field 0.049 mW at TT:
 
    SPARE_POWER PASS 514 spares, 0.0488 mW, of it 0.0006 mW leakage and 0.0484 mW internal
 
+The release run, ``signoff run signoff/zealand_cde.toml --release -j 14``,
+judged the same database from commit 3264bf2, which adds the recorded
+figures. With ``signoff/pending`` empty and no ``tb/pending``, it gave
+SIGNOFF PASS in 21 minutes: 31 checks passed, among them ``lock``,
+``rebuilt`` (9 of 9), ``goals`` and ``record`` (28 of 28), and ``frozen``,
+``antenna`` and ``levels`` were not applicable.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  slack        39 of 39 items passed, 141 s
+   PASS  drc          3 of 3 items passed, 1021 s
+   PASS  ir           2 of 2 items passed, 1050 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS zealand_cde: 31 passed; not applicable: frozen, antenna, levels

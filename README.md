@@ -13,58 +13,64 @@ ASAP7 at 1.06 GHz: about 50,000 cells and twenty `fakeram_256x64` macros
 
 ![Layout](runs/final.png)
 
-**Status: signed off, release 1.2.** Release 1.2 adds a field of 583 spare
-cells for metal-only changes, a scripted stage that makes such a change,
-and a routing rule for the SRAM clock branches. Its database is the
-eleventh layout pass, one clean rebuild of commit d549cb4 (a fresh clone,
-an empty build folder, `make signoff THREADS=8 RUN=pass11`). The sign-off command's
-release run on it, `signoff run signoff/zealand_cde.toml --release` from
-commit 9c78d8d, gives SIGNOFF PASS with nothing pending (31 checks pass),
-and `make readback` passes on the same database. Release 1.2 is commit
-ffe8248, tagged `v1.2`. Release 1.1 is commit
-ed4dac6, tagged `v1.1` (database from commit 42d82db), and release 1.0 is
-commit 31a1ef9, tagged `v1.0` (database from commit 2dbe19a);
-`doc/release.rst` says how to rebuild each.
+**Status: signed off, release 1.3.** Release 1.3 mends the ring half of
+the start handshake across resets: `busy` now holds until the outcome of a
+search is set, the ring judges the end of a search only once a core that
+left reset can no longer capture its request again, and a ring reset returns
+the search fields one cycle after it drops the request. Each mend has a bench
+test that fails on release 1.2's RTL (`runs/handshake_resets.rst`). Its
+database is the twelfth layout pass, a new layout of commit 9bd25b4 (RTL of
+commit edd6b3c) in a fresh clone with an empty build folder, `make signoff
+THREADS=10 RUN=pass12` (`runs/pass12.rst`). The sign-off command's release run on it, `signoff run
+signoff/zealand_cde.toml --release` from commit 3264bf2, gives SIGNOFF PASS
+with nothing pending (31 checks pass), and `make readback` passes on the same
+database. Release 1.3 is tagged `v1.3`. Release 1.2 is
+commit ffe8248, tagged `v1.2`, release 1.1 is commit ed4dac6, tagged `v1.1`,
+and release 1.0 is commit 31a1ef9, tagged `v1.0`. `doc/release.rst` says
+how to rebuild each.
 
-A metal-only change was rehearsed on a copy of the release database with a
-test patch (a sticky status bit on the ring): it took one spare flop and
-eight spare gates, rerouted 20 nets on M2 to M6 with every other wire held,
-and the change's own sign-off configuration passed `frozen` (base layers,
-pins and outline against the release database), `equiv`, timing at every
-corner, DRC and LVS; the same change with one new cell in place of a spare
-failed `frozen` (`runs/eco_rehearsal.rst`).
+Release 1.2 added a field of spare cells for metal-only changes, a scripted
+stage that makes such a change, and a routing rule for the SRAM clock
+branches. The change stage was rehearsed on a copy of release 1.2's
+database with a test patch (a sticky status bit on the ring): it took one
+spare flop and eight spare gates, rerouted 20 nets on M2 to M6 with every
+other wire held, and the change's own sign-off configuration passed
+`frozen`, `equiv`, timing at every corner, DRC and LVS; the same change with
+one new cell in place of a spare failed `frozen` (`runs/eco_rehearsal.rst`).
+That rehearsal ran at commit 9c78d8d on release 1.2's database, and it was
+not repeated on the twelfth pass's.
 
 ## Targets and results
 
-Figures are from the eleventh layout pass (flow and RTL at commit d549cb4):
-the sign-off command's recorded run on its database (`runs/signoff.csv`,
-recorded from commit 5396b17, and `runs/pass11.rst`) and the
-project's own checks on the same database, unless a row names another run.
-The release run on the same database gave SIGNOFF PASS
+Figures are from the twelfth layout pass (flow at commit 9bd25b4, RTL at
+commit edd6b3c): the sign-off command's recorded run on its database
+(`runs/signoff.csv`, recorded from commit 0c29c6f, and `runs/pass12.rst`) and
+the project's own checks on the same database, unless a row names another
+run. The release run on the same database gave SIGNOFF PASS
 (`doc/release.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | setup slack +6.1 ps (SS); hold slack +5.0 ps (worst, at SS), +5.1 ps at FF | sign-off |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | setup slack +9.8 ps (SS); hold slack +2.4 ps (worst, at FF), +22.7 ps at SS | sign-off |
 | uncertainty | setup 30 ps, hold 8 ps, at SS and FF | in both SDCs; the `sdc` check passes | sign-off |
 | ring clock | 100 MHz, asynchronous | `crossings` and `constrained` pass | sign-off |
-| modes | func and shift at 100 MHz, eight chains | shift setup slack +622 ps, hold +5.0 ps; 7 chains of 777 to 778 flops on `clk`, 1 of 335 on `ring_clk` | sign-off; `scripts/scan_shift` |
-| port budgets | 425 ps on `smp_*`, 375 ps on `est_*`, 5.0 ns on the ring | met at every corner; port skew 23.3 ps at most (shift, SS), 19.9 ps on `clk` in func against its limit of 47.2 ps | sign-off |
-| SLVT share | at most 32% of cells | 8.4% (4,670 of 55,381) | `scripts/slvt_share` |
-| clock insertion | at most 350 ps | 315.2 ps (SS), 247.5 ps (TT), 211.6 ps (FF) | `scripts/clock_tree` |
-| clock skew | within 80 ps | 50.5 ps (SS), 39.2 ps (TT), 35.0 ps (FF) | `scripts/clock_tree` |
-| clock pin slew | at most 60 ps | 28.7 ps worst at TT | sign-off |
-| outline | 2:1 at 52% starting utilization, die fixed at RTL freeze | core 283.50 x 141.75 um, die 292.14 x 146.07 um (42,673 um2, the goal); 52.3% at the start of placement | `scripts/outline`, sign-off `goals` |
+| modes | func and shift at 100 MHz, eight chains | shift setup slack +659 ps, hold +2.4 ps; 7 chains of 777 to 778 flops on `clk`, 1 of 338 on `ring_clk` | sign-off; `scripts/scan_shift` |
+| port budgets | 425 ps on `smp_*`, 375 ps on `est_*`, 5.0 ns on the ring | met at every corner; port skew 22.5 ps at most (`clk`, func, FF) against its limit of 47.2 ps | sign-off |
+| SLVT share | at most 32% of cells | 7.6% (4,325 of 56,827) | `scripts/slvt_share` |
+| clock insertion | at most 350 ps | 305.7 ps (SS), 247.0 ps (TT), 216.6 ps (FF) | `scripts/clock_tree` |
+| clock skew | within 80 ps | 51.4 ps (SS), 47.8 ps (TT), 48.2 ps (FF) | `scripts/clock_tree` |
+| clock pin slew | at most 60 ps | 32.2 ps worst at TT | sign-off |
+| outline | 2:1 at 52% starting utilization, die fixed at RTL freeze | core 283.50 x 141.75 um, die 292.14 x 146.07 um (42,673 um2, the goal); 52.7% at the start of placement | `scripts/outline`, sign-off `goals` |
 | edges | `smp_` east; `est_`, ring, scan north; clock south-west | floorplan check passes; the read-back finds every LEF pin on its edge | `scripts/outline`, `make readback` |
 | layers | signals M1 to M7, M8 and M9 power | `routing` passes with top layer M7 | sign-off |
-| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.08% (VSS), 0.88% (VDD) | sign-off |
+| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.31% (VSS), 1.19% (VDD) | sign-off |
 | DRC, LVS | clean | 0 DRC violations beyond the stock blocks' markers; LVS passes | sign-off |
 | phase lengths | 1,024 / 12,288 / 2,048 / 1,024 cycles at M = 4 | 1,024 / 12,288 / 2,048 / 1,024 | bench `test=workload` in sign-off |
 | bank read | three cycles, issue to lane register | three cycles | `tests/run_store_tb.sh`, `tests/run_bank_gate_tb.sh` |
-| size | about 50,000 cells | 49,774 synthesized and 20 macros, 55,381 placed at the end, 583 of them spares | sign-off, `scripts/slvt_share` |
-| function | bench, coverage, mutants | 12 runs pass on the RTL and on both netlists; 99.7% lines, 98.9% branches; mutants 86.7% (26 of 30) and 95% in control logic | sign-off |
-| power | at most 116 mW on the workload (goal) | 98.4 mW on the workload, 74.8 mW of it the macros, 0.055 mW the spare field (release 1.1: 98.3 mW) | sign-off; `scripts/spare_power` |
-| spare field | metal-only changes | 583 cells in 25 clusters (65.2 um2), registers within 27.2 um of a cluster; rehearsed change: `frozen`, `equiv`, timing, DRC and LVS pass | `flow/spares.tcl`, `runs/eco_rehearsal.rst` |
+| size | about 50,000 cells | 51,115 synthesized and 20 macros, 56,827 placed at the end, 514 of them spares | sign-off, `scripts/slvt_share` |
+| function | bench, coverage, mutants | 15 tests in 12 runs pass on the RTL and on both netlists; 99.7% lines, 99.0% branches; mutants 86.7% (26 of 30) and 95% in control logic | sign-off |
+| power | at most 116 mW on the workload (goal) | 99.2 mW on the workload, 74.8 mW of it the macros, 0.049 mW the spare field (release 1.2: 98.4 mW) | sign-off; `scripts/spare_power` |
+| spare field | metal-only changes | 514 cells in 22 clusters (57.8 um2), registers within 57.2 um of a cluster; change rehearsed on release 1.2: `frozen`, `equiv`, timing, DRC and LVS pass | `flow/spares.tcl`, `runs/eco_rehearsal.rst` |
 
 Timing through the SRAMs rests on their typical-only view with a 10% derate,
 so those paths' slacks are estimates.
@@ -77,8 +83,8 @@ so those paths' slacks are estimates.
 - `doc/design_review.rst`: the plan review and what covers each finding.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views.
 - `doc/release.rst`: the release notes of 1.2, 1.1 and 1.0.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something; `runs/pass11.rst` for the current figures and `runs/eco_rehearsal.rst` for the metal-only change.
-- `views/`: the hand-off text views of the eleventh pass (LEF, late and early Liberty at SS, TT and FF, SDC per mode), written by `make release-views` and compared with a fresh build by the sign-off command's `rebuilt` check.
+- `runs/`: the run table (`runs.csv`) and a record of each run that decided something; `runs/pass12.rst` for the current figures, `runs/handshake_resets.rst` for the handshake mends and `runs/eco_rehearsal.rst` for the metal-only change.
+- `views/`: the hand-off text views of the twelfth pass (LEF, late and early Liberty at SS, TT and FF, SDC per mode), written by `make release-views` and compared with a fresh build by the sign-off command's `rebuilt` check.
 
 ## Building and testing
 
@@ -166,18 +172,31 @@ release 1.1, commit b43a348 puts a clock gate in front of each SRAM bank,
 with its reason from release 1.0's power report and its plan reviewed first
 (rows 23 to 35 of `doc/design_review.rst`); the outline stayed, and the
 starting utilization reads 52.3%. Release 1.2 changes no RTL: its spare
-cells are added by the flow after placement. Later RTL changes need a
+cells are added by the flow after placement. For release 1.3, commits
+49298d8 and edd6b3c mend the ring half of the start handshake and the ring
+reset of the search fields, on the failing tests of
+`runs/handshake_resets.rst`. They add three flip-flops in the ring domain,
+the outline stayed, and the starting utilization reads 52.7%. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Open items
 
-These are known and stay as they are in release 1.2 (`doc/release.rst`).
+These are known and stay as they are in release 1.3 (`doc/release.rst`).
 
-- Two of the 37 clock branches end more than 20 ps late against the
-  registers' mean after extraction at SS: the sequencer's configuration
-  gate (+23.9 ps) and the trial accumulator's rotation gate (+23.6 ps), 3.9
-  and 3.6 ps over the aim. Every SRAM branch ends within 15.0 ps. The skew
-  keeps 29.5 ps of margin (`runs/pass11.rst`).
+- Three of the 37 clock branches end more than 20 ps late against the
+  registers' mean after extraction at SS, all of them SRAMs: score bank 0
+  (+25.9 ps), spectrum bank 3 (+24.1 ps) and spectrum bank 15 (+22.6 ps).
+  Every clock gate branch ends within 17.3 ps. The skew keeps 28.6 ps of
+  margin (`runs/pass12.rst`).
+- Hold at FF is +2.4 ps, under the flow's repair margin of 5 ps, which the
+  last ECO round could not restore (`runs/pass12.rst`).
+- On the twelfth pass's placement the spare field has 22 clusters, none
+  between x = 84 and 175 um, and a register there can be 57.2 um from the
+  nearest cluster (27.2 um on release 1.2's placement). The metal-only
+  change was rehearsed on release 1.2's database only.
+- Synthesis of the mended RTL gives 51,115 cells, 2.7% more than release
+  1.2's 49,774 for three more flip-flops, and the cell area is 2.2% larger.
+  The cause was not analysed.
 - The spare flops are on no scan chain, so a change that uses one loses
   that flop's test coverage unless it also stitches it. The metal-only
   change stage adds no hold buffer by itself (`runs/eco_rehearsal.rst`).
@@ -187,7 +206,7 @@ These are known and stay as they are in release 1.2 (`doc/release.rst`).
   (`runs/accuracy.rst`, `doc/integration.rst`).
 - The address generators are built for four multipliers only, and
   elaboration stops for any other `NUM_MULT` (`runs/sizing.rst`).
-- Five mutants survive the locked bench with no effect at the ports; one of
+- Five mutants survive the bench with no effect at the ports; one of
   them holds a bank gate's test enable at 1, which the bank gate unit bench
   catches (`runs/mutants.rst`).
 - The SRAM has a typical-only timing and power view, so every slack through
