@@ -24,7 +24,7 @@ commit edd6b3c) in a fresh clone with an empty build folder, `make signoff
 THREADS=10 RUN=pass12` (`runs/pass12.rst`). The sign-off command's release run on it, `signoff run
 signoff/zealand_cde.toml --release` from commit 3264bf2, gives SIGNOFF PASS
 with nothing pending (31 checks pass), and `make readback` passes on the same
-database. Release 1.3 is tagged `v1.3`. Release 1.2 is
+database. Release 1.3 is commit fcc6428, tagged `v1.3`. Release 1.2 is
 commit ffe8248, tagged `v1.2`, release 1.1 is commit ed4dac6, tagged `v1.1`,
 and release 1.0 is commit 31a1ef9, tagged `v1.0`. `doc/release.rst` says
 how to rebuild each.
