@@ -33,9 +33,9 @@ release run on that database, ``signoff run signoff/zealand_cde.toml
 checks pass, and ``frozen``, ``antenna`` and ``levels`` are not applicable.
 The main figures are those of the recorded run on the same database
 (``runs/signoff.csv``, recorded from commit 0c29c6f). The release is commit
-fcc6428, tagged ``v1.3``. It differs from 9bd25b4 in records, documents and the committed
-views, which are that database's. A fresh clone at the release commit
-rebuilds the database with ``make signoff THREADS=10``, and the other
+fcc6428, tagged ``v1.3``. It differs from 9bd25b4 in records, documents and
+the committed views, which are that database's. A fresh clone at the release
+commit rebuilds the database with ``make signoff THREADS=10``, and the other
 commands of "Rebuilding the release" below apply as written.
 
 What changed and why
