@@ -74,8 +74,8 @@ module in ``model/``.
        ring reset mid-search let a second start through.
      - serious
      - The core acknowledge is the busy level for the whole search; the ring
-       refuses writes and starts while its request or the synchronized
-       acknowledge is high, and for two cycles after its own reset.
+       refuses field writes and starts while its request or the synchronized
+       acknowledge is high, and starts for two cycles after its own reset.
      - bench ``test=resets``: core reset mid-search then a start in the first
        cycle after; ring reset mid-search then a refused start.
    * - 8

@@ -118,8 +118,9 @@ Rebuilding release 1.2
 Release 1.2 is commit ffe8248 (tag ``v1.2``), whose database was built from
 commit d549cb4. A fresh clone checked out at ffe8248 rebuilds it with the
 commands of "Rebuilding the release" below, in an empty build folder. Its
-locked files are equal to today's lock, which no longer holds the top-level
-bench. It was not rebuilt for this release. The metal-only change rehearsal
+``lock`` check fails on ``tb/zealand_cde_tb.sv``, whose tests release 1.3
+extended. Its other locked files are equal to today's lock. It was not
+rebuilt for this release. The metal-only change rehearsal
 (``make metal-eco eco-rehearsal-bench metal-eco-signoff``, with
 ``tests/cases/eco_rehearsal.patch``) runs at commit 9c78d8d on release 1.2's
 database.
@@ -301,10 +302,10 @@ Rebuilding release 1.1
 
 Release 1.1 is commit ed4dac6 (tag ``v1.1``), whose database was built from
 commit 42d82db. A fresh clone checked out at ed4dac6 rebuilds it with the
-commands of "Rebuilding the release" below, in an empty build folder. Every
-file of today's locked limits and bench, ``tb/bank_gate_tb.sv`` among them,
-is equal in that commit to its locked copy (compared file by file), so its
-``lock`` check stands. It was not rebuilt for this release. Release 1.1 has
+commands of "Rebuilding the release" below, in an empty build folder. Its
+``lock`` check fails on ``tb/zealand_cde_tb.sv``, whose tests release 1.3
+extended. Its other locked files, ``tb/bank_gate_tb.sv`` among them, are
+equal to today's lock. It was not rebuilt for this release. Release 1.1 has
 no spare cells: a change to a chip built on it needs a new base.
 
 Release 1.1
@@ -474,12 +475,13 @@ Rebuilding release 1.0
 Release 1.0 is commit 31a1ef9 (tag ``v1.0``), whose database was built from
 commit 2dbe19a. A fresh clone checked out at 31a1ef9 rebuilds it with the
 commands of "Rebuilding the release" below, in an empty build folder. Its
-sign-off run then differs from release 1.0's in one way only: the sign-off
-command compares the locked limits with the project's copy, and the locked
-limits now hold the power goal of 116 mW, which release 1.0's copy lacks
-and its 145.3 mW misses. Its ``lock`` and ``goals`` checks therefore fail
-against today's lock, while every figure of its database stays release
-1.0's.
+``lock`` check fails on three locked files: the limits,
+``signoff/zealand_cde.limits.toml``, which now hold the power goal of
+116 mW that release 1.0's copy lacks; the bank gate bench,
+``tb/bank_gate_tb.sv``, which release 1.0 lacks; and the top-level bench,
+``tb/zealand_cde_tb.sv``, whose tests release 1.3 extended. Its ``goals``
+check fails too, since its 145.3 mW misses the 116 mW goal. Every figure of
+its database stays release 1.0's.
 
 Release 1.0
 -----------

@@ -63,7 +63,7 @@ reason = "four-phase start and result handshakes, the abort level and the sticky
 [[crossing]]
 scheme = "qualified"
 from = ["ring.registers.fields[*]_reg"]
-reason = "search fields are held while the start request or its acknowledge is high, and the core captures them on the synchronized request"
+reason = "search fields are held while the start request is high and for at least one ring cycle after it drops, and the core loads them only on its synchronized request, at most three core cycles after the request drops"
 
 [[crossing]]
 scheme = "qualified"
