@@ -657,8 +657,9 @@ report_tree "after repair"
 # from a table (32, 160, 288 nm) and the deck flags every even multiple of
 # 32 nm. The trunk takes 160 nm with double spacing. The rule goes on after the
 # repairs, because repair_timing can stop with ODB-0445 on a net that has one.
-# The short stub from the pin to the corner buffer keeps the plain width: the
-# wide wire met the 64 nm pin in an L, which broke M7's rectangles-only rule.
+# The short stub from the pin to the corner buffer keeps the plain width of
+# the 32 nm pin: a wide wire would meet the pin in an L, which breaks M7's
+# rectangles-only rule.
 create_ndr -name clock_trunk -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 

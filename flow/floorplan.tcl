@@ -148,10 +148,13 @@ set_io_pin_constraint -region top:$estimate_end-$north_end -pin_names $ring_port
 set_io_pin_constraint -region right:[expr {$core_bottom + 20}]-[expr {$core_top - 20}] \
   -pin_names $sample_ports
 
+# Both are one track wide, at the layer's minimum width: the kit forbids an M5
+# or M7 width that is an even multiple of the minimum (M5.W.3, M7.W.3), and its
+# width tables allow 1, 5, 9 and more tracks only.
 place_pin -pin_name clk -layer M7 -location [list [expr {$core_left + 1.0}] 0] \
-  -pin_size {0.064 0.384} -force_to_die_boundary
+  -pin_size {0.032 0.384} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$core_left + 3.0}] 0] \
-  -pin_size {0.048 0.384} -force_to_die_boundary
+  -pin_size {0.024 0.384} -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks
 
 write_db $build_dir/floorplan.odb
