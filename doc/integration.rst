@@ -19,7 +19,10 @@ Clock
 
 ``clk`` is a pin on M7 about 5 um east of the south-west corner, so the
 chip's spine reaches it from the south. ``rst_n`` sits 2 um further east on
-M5. The block was timed with a ``BUFx2_ASAP7_75t_L`` driving every input,
+M5. Both are one track wide and 0.384 um deep, 32 nm on M7 and 24 nm on M5,
+the layers' minimum widths: the kit forbids a width of an even number of
+minimum widths on these layers, so the wire that meets a pin keeps the pin's
+width or takes an odd multiple of it. The block was timed with a ``BUFx2_ASAP7_75t_L`` driving every input,
 ``clk`` included, so the chip's last spine buffer must give the pin an edge at
 least as sharp as that buffer would.
 

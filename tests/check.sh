@@ -1,5 +1,5 @@
 #!/bin/bash
-# Test command: model, bench, coverage and mutants, unit and four-state benches, sizing rule, flow to placement, early sign-off, floorplan and spare checks
+# Test command: model, bench, coverage and mutants, unit and four-state benches, layout rule measurement, sizing rule, flow to placement, early sign-off, floorplan and spare checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -53,6 +53,10 @@ step store_bench bash tests/run_store_tb.sh
 step peak_bench bash tests/run_peak_tb.sh
 step bank_gate_bench bash tests/run_bank_gate_tb.sh
 step xcheck scripts/xcheck
+# The layout rule measurement on generated layouts: the clean one passes, the faulty one fails
+step short_edges_cases python3 tests/cases/short_edges_cases.py build/ci/short_edges
+step short_edges_good scripts/short_edges build/ci/short_edges/short_edges_good.gds
+step_rejects short_edges_bad scripts/short_edges build/ci/short_edges/short_edges_bad.gds
 step sizing bash tests/run_sizing_check.sh
 
 place_finished() {
