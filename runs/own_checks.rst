@@ -16,6 +16,7 @@ script                  measures                                           input
 ``scripts/clock_tree``  clk insertion at most 350 ps, skew within 80 ps    ``final.odb``, ``route.odb`` or ``cts.odb``
 ``scripts/outline``     die aspect 2:1, then ``flow/check_floorplan.tcl``  the last database built
 ``scripts/scan_shift``  every chain shifts with its listed length          ``final.v`` or ``stitch.odb``, chain file
+``scripts/short_edges`` the kit's rules at short edges, whole die          ``final.gds``
 ======================  =================================================  ===========================================
 
 How they count
@@ -60,6 +61,20 @@ bit after the chain has filled must equal the ``scan_in`` bit one chain length
 earlier, inverted once for each inversion listed in
 ``build/zealand_cde/scan_chains.txt``. It also finds the length and inversion
 that the outputs show.
+
+``short_edges`` stands in where the sign-off drc can't see: the flow's
+KLayout deck keeps no marker for a gap at a short edge, and the sign-off drc
+reads a sample of the die's 10 um windows. It reads the GDS flat, drawing
+and pin shapes (datatypes 0 and 251) of M1 to M7, and measures, against the
+kit's design rule manual, the spacing of facing edges on M1 to M3 by their
+lengths (S.1 to S.5: 18, 25, 27 and 31 nm), the gap along the tracks between
+wire ends that face each other on adjacent tracks of M4 to M7 (S.3, 40 nm),
+and the width of every wire end on M4 to M7 (W.3: no even multiple of the
+minimum width). Edge lengths are those of the merged polygons. A gap whose
+two sides both lie in standard cells, inside one or across an abutment, is
+the kit's layout: it is counted and printed, and not judged. The
+measurement does not cover M8 and M9, the vias, corner-to-corner spacing
+(S.6) or M4 to M7's parallel run rules (S.4, S.5).
 
 Results on the design
 ---------------------
@@ -149,6 +164,21 @@ Each check was run once on a bad input and failed with the line below.
 
     chain 3 on clk: 776 flops listed, no consistent length, 1620 bits checked, 791 wrong
     scan_shift FAIL chains 3 shift wrongly (5771 flops in 8 chains, 78 cell models, build/own_checks/stitch_cut.v)
+
+``scripts/short_edges`` on generated layouts
+  ``tests/cases/short_edges_cases.py`` writes a clean layout, which passes,
+  and the same with eleven faulty short edges, one or two for each measured
+  rule, which fails::
+
+    short_edges FAIL 11 short edges break the kit's rules (M1.S.5 1, M2.S.2 1, M2.S.4 1, M3.S.1 1, M3.S.3 1, M5.S.3 1, M5.W.3 2, M6.S.3 1, M7.W.3 2) in short_edges_case in build/ci/short_edges/short_edges_bad.gds, layers M1 to M7; gaps inside or between kit cells, not judged: M1 1
+
+  ``tests/check.sh`` runs both. On the GDS of the power grid stage built from
+  release 1.3's floorplan script, whose ``clk`` and ``rst_n`` pins were two
+  minimum widths wide, it failed on exactly those pins::
+
+    M5.W.3: 2 wire ends of an even multiple of the minimum width, first: 48.0 nm at (7.308, 0.384); 48.0 nm at (7.308, 0.000)
+    M7.W.3: 2 wire ends of an even multiple of the minimum width, first: 64.0 nm at (5.328, 0.384); 64.0 nm at (5.328, 0.000)
+    short_edges FAIL 4 short edges break the kit's rules (M5.W.3 2, M7.W.3 2) in zealand_cde in ..., layers M1 to M7; gaps inside or between kit cells, not judged: none
 
 Not run yet
 -----------
