@@ -20,6 +20,55 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Grid via stacks
+# Each stack from an M2 rail to an M5 strap leaves a pad on M3 of 90 x 34 nm,
+# across the tracks. Its 34 nm edges are short edges to the kit, which wants
+# 25 nm from them to a long edge (M3.S.2), but the router keeps 18 nm, so on
+# the thirteenth pass 2,611 signal wires passed a pad 21 nm away. Each pad
+# gets a cover of the same net, 38 nm tall, so that all its edges are long
+# and 18 nm is the kit's spacing too. The router then keeps its wires clear
+# of the covers.
+proc pad_covers {block} {
+  set m3 [[[$block getDataBase] getTech] findLayer M3]
+  set covers 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set pads [dict create]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} continue
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M3"} continue
+          set edges [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          if {[dict exists $pads "$x $y"]} {
+            lassign [dict get $pads "$x $y"] x1 y1 x2 y2
+            lassign $edges a1 b1 a2 b2
+            set edges [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] \
+              [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+          }
+          dict set pads "$x $y" $edges
+        }
+      }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    dict for {place edges} $pads {
+      lassign $edges x1 y1 x2 y2
+      if {$y2 - $y1 > 36 || $x2 - $x1 <= $y2 - $y1} continue
+      set middle [expr {($y1 + $y2) / 2}]
+      odb::dbSBox_create $swire $m3 $x1 [expr {$middle - 19}] $x2 [expr {$middle + 19}] NONE
+      incr covers
+    }
+  }
+  puts "Grid via stacks: $covers M3 pads covered to 38 nm"
+  if {$covers == 0} {
+    error "no M3 pad of the grid's via stacks found"
+  }
+}
+pad_covers $block
+
 # Layers
 # M8 and M9 carry only power. Clock nets that drive no register, the trunk
 # and the upper tree, go on M6 and M7 alone: given M4 to M7, the router ran
