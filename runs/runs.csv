@@ -73,3 +73,7 @@ pass12,edd6b3c,route,-1.0,-1.0,-4.7,,0,7760.5
 pass12,9bd25b4,eco_1,9.8,0.0,2.3,,0,7761.5
 pass12,9bd25b4,eco,9.8,0.0,2.4,,0,7761.5
 pass13,2f4ab84,stitch,5.8,0.0,15.1,,,7301.6
+pass13,ac02340,cts,0.5,0.0,9.1,,,7601.8
+pass13,ac02340,global_route,5.2,0.0,15.0,0,,7733.2
+pass13,ac02340,route,7.1,0.0,1.5,,0,7733.2
+pass13,ac02340,eco_1,7.1,0.0,5.1,,0,7734.1

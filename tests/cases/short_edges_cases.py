@@ -4,14 +4,16 @@
     tests/cases/short_edges_cases.py FOLDER
 
 FOLDER/short_edges_good.gds has wires on M1 to M7 at the kit's spacing.
-FOLDER/short_edges_bad.gds adds one gap under each measured rule:
+FOLDER/short_edges_bad.gds adds faulty short edges; the three marked stock
+are rules that the sign-off drc does not judge, which the check prints and
+does not fail on:
   M2 S.4  two 18 nm wire ends 28 nm apart (31 needed)
   M2 S.2  an 18 nm wire end 22 nm from a long edge (25 needed)
   M3 S.3  two 28 nm wide wire ends 26 nm apart (27 needed)
-  M1 S.5  a 28 nm end 29 nm from an 18 nm end (31 needed)
+  M1 S.5  a 28 nm end 29 nm from an 18 nm end (31 needed), stock
   M3 S.1  two long sides 16 nm apart (18 needed)
-  M5 S.3  two wire ends on adjacent tracks 30 nm apart along them (40 needed)
-  M6 S.3  two wire ends on adjacent tracks flush, 0 nm apart along them
+  M5 S.3  two wire ends on adjacent tracks 30 nm apart along them (40 needed), stock
+  M6 S.3  two wire ends on adjacent tracks flush, 0 nm apart along them, stock
   M7 W.3  a 64 nm wide wire, 2 minimum widths, 5 um long
   M5 W.3  a 48 nm wide pin shape (datatype 251), 2 minimum widths, 0.384 um long
 The good layout also holds a cell named as a kit cell with two M1 ends 20 nm
