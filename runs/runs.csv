@@ -77,3 +77,4 @@ pass13,ac02340,cts,0.5,0.0,9.1,,,7601.8
 pass13,ac02340,global_route,5.2,0.0,15.0,0,,7733.2
 pass13,ac02340,route,7.1,0.0,1.5,,0,7733.2
 pass13,ac02340,eco_1,7.1,0.0,5.1,,0,7734.1
+pass13,8cf1577,eco,7.1,0.0,5.1,,0,7734.1
