@@ -111,6 +111,18 @@ metal-only change, and those of release 1.1 below, stand.
   9c78d8d.
 * Synthesis gives 2.7% more cells than for release 1.2's RTL, which the
   three new flip-flops do not explain. The cause was not analysed.
+* Layout rules that the sign-off drc does not see. The ``clk`` pin is 64 nm
+  wide on M7 and the ``rst_n`` pin 48 nm wide on M5, two minimum widths
+  each, which the kit forbids (M7.W.3, M5.W.3). The power grid's via stacks
+  leave M3 pads with 34 nm edges, and on a rebuild with only the pins
+  mended (``runs/pass13.rst``) 2,611 signal wires ran 21 nm from them, where
+  the kit wants 25 nm (M3.S.2); the grid is the same in release 1.3. The
+  flow's deck keeps no marker for a gap at a short edge, and the sign-off
+  drc reads a sample of the die's windows. ``scripts/short_edges`` measures
+  these rules over the whole GDS. The layout after release 1.3
+  (``runs/pass14.rst``) has no width fault and 2 M3.S.2 gaps of 24 nm, but
+  misses shift-mode hold on two scan inputs by up to 17.3 ps, so no release
+  has been cut from it.
 
 Rebuilding release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -8,16 +8,16 @@ calls it with ``--all`` after the command, and then a missing input fails as
 well. Every script fails when it can't run: a missing file or tool, a line it
 can't parse, a crash or a time-out never passes.
 
-======================  =================================================  ===========================================
-script                  measures                                           input
-======================  =================================================  ===========================================
-``scripts/xcheck``      control outputs known in every cycle after reset   RTL, ``tests/xcheck_tb.sv`` (Icarus)
-``scripts/slvt_share``  SLVT share of standard cells, at most 32%          ``final.v``, else ``synth.v``
-``scripts/clock_tree``  clk insertion at most 350 ps, skew within 80 ps    ``final.odb``, ``route.odb`` or ``cts.odb``
-``scripts/outline``     die aspect 2:1, then ``flow/check_floorplan.tcl``  the last database built
-``scripts/scan_shift``  every chain shifts with its listed length          ``final.v`` or ``stitch.odb``, chain file
-``scripts/short_edges`` the kit's rules at short edges, whole die          ``final.gds``
-======================  =================================================  ===========================================
+=======================  =================================================  ===========================================
+script                   measures                                           input
+=======================  =================================================  ===========================================
+``scripts/xcheck``       control outputs known in every cycle after reset   RTL, ``tests/xcheck_tb.sv`` (Icarus)
+``scripts/slvt_share``   SLVT share of standard cells, at most 32%          ``final.v``, else ``synth.v``
+``scripts/clock_tree``   clk insertion at most 350 ps, skew within 80 ps    ``final.odb``, ``route.odb`` or ``cts.odb``
+``scripts/outline``      die aspect 2:1, then ``flow/check_floorplan.tcl``  the last database built
+``scripts/scan_shift``   every chain shifts with its listed length          ``final.v`` or ``stitch.odb``, chain file
+``scripts/short_edges``  the kit's rules at short edges, whole die          ``final.gds``
+=======================  =================================================  ===========================================
 
 How they count
 --------------
@@ -72,9 +72,12 @@ wire ends that face each other on adjacent tracks of M4 to M7 (S.3, 40 nm),
 and the width of every wire end on M4 to M7 (W.3: no even multiple of the
 minimum width). Edge lengths are those of the merged polygons. A gap whose
 two sides both lie in standard cells, inside one or across an abutment, is
-the kit's layout: it is counted and printed, and not judged. The
-measurement does not cover M8 and M9, the vias, corner-to-corner spacing
-(S.6) or M4 to M7's parallel run rules (S.4, S.5).
+the kit's layout: it is counted and printed, and not judged. So are the
+rules that the sign-off drc counts as broken by stock blocks too (M1.S.2 and
+M1.S.4-5, at the vias onto the cells' pins, and M4 to M7's S.3). Every other
+measured rule fails on a single gap or width. The measurement does not cover
+M8 and M9, the vias, corner-to-corner spacing (S.6) or M4 to M7's parallel
+run rules (S.4, S.5). It takes about four minutes on the routed block.
 
 Results on the design
 ---------------------
@@ -168,9 +171,10 @@ Each check was run once on a bad input and failed with the line below.
 ``scripts/short_edges`` on generated layouts
   ``tests/cases/short_edges_cases.py`` writes a clean layout, which passes,
   and the same with eleven faulty short edges, one or two for each measured
-  rule, which fails::
+  rule, which fails on the eight in judged rules and prints the three in
+  stock rules::
 
-    short_edges FAIL 11 short edges break the kit's rules (M1.S.5 1, M2.S.2 1, M2.S.4 1, M3.S.1 1, M3.S.3 1, M5.S.3 1, M5.W.3 2, M6.S.3 1, M7.W.3 2) in short_edges_case in build/ci/short_edges/short_edges_bad.gds, layers M1 to M7; gaps inside or between kit cells, not judged: M1 1
+    short_edges FAIL 8 short edges break the kit's rules (M2.S.2 1, M2.S.4 1, M3.S.1 1, M3.S.3 1, M5.W.3 2, M7.W.3 2) in short_edges_case in build/ci/short_edges/short_edges_bad.gds, layers M1 to M7; stock rules, not judged: M1.S.5 1, M5.S.3 1, M6.S.3 1; gaps inside or between kit cells, not judged: M1 1
 
   ``tests/check.sh`` runs both. On the GDS of the power grid stage built from
   release 1.3's floorplan script, whose ``clk`` and ``rst_n`` pins were two
@@ -179,6 +183,9 @@ Each check was run once on a bad input and failed with the line below.
     M5.W.3: 2 wire ends of an even multiple of the minimum width, first: 48.0 nm at (7.308, 0.384); 48.0 nm at (7.308, 0.000)
     M7.W.3: 2 wire ends of an even multiple of the minimum width, first: 64.0 nm at (5.328, 0.384); 64.0 nm at (5.328, 0.000)
     short_edges FAIL 4 short edges break the kit's rules (M5.W.3 2, M7.W.3 2) in zealand_cde in ..., layers M1 to M7; gaps inside or between kit cells, not judged: none
+
+  That run came before the check left the stock rules unjudged; there were
+  none on that database, which has no signal routing.
 
 Not run yet
 -----------

@@ -78,3 +78,7 @@ pass13,ac02340,global_route,5.2,0.0,15.0,0,,7733.2
 pass13,ac02340,route,7.1,0.0,1.5,,0,7733.2
 pass13,ac02340,eco_1,7.1,0.0,5.1,,0,7734.1
 pass13,8cf1577,eco,7.1,0.0,5.1,,0,7734.1
+pass14,c7ac7f1,global_route,5.2,0.0,15.0,0,,7733.2
+pass14,c7ac7f1,route,5.7,0.0,-1.7,,0,7733.2
+pass14,c7ac7f1,eco_1,5.7,0.0,5.4,,0,7734.1
+pass14,c7ac7f1,eco,5.7,0.0,5.4,,0,7734.1

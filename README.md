@@ -13,21 +13,37 @@ ASAP7 at 1.06 GHz: about 50,000 cells and twenty `fakeram_256x64` macros
 
 ![Layout](runs/final.png)
 
-**Status: signed off, release 1.3.** Release 1.3 mends the ring half of
-the start handshake across resets: `busy` now holds until the outcome of a
-search is set, the ring judges the end of a search only once a core that
-left reset can no longer capture its request again, and a ring reset returns
-the search fields one cycle after it drops the request. Each mend has a bench
-test that fails on release 1.2's RTL (`runs/handshake_resets.rst`). Its
-database is the twelfth layout pass, a new layout of commit 9bd25b4 (RTL of
-commit edd6b3c) in a fresh clone with an empty build folder, `make signoff
-THREADS=10 RUN=pass12` (`runs/pass12.rst`). The sign-off command's release run on it, `signoff run
-signoff/zealand_cde.toml --release` from commit 3264bf2, gives SIGNOFF PASS
-with nothing pending (31 checks pass), and `make readback` passes on the same
-database. Release 1.3 is commit fcc6428, tagged `v1.3`. Release 1.2 is
-commit ffe8248, tagged `v1.2`, release 1.1 is commit ed4dac6, tagged `v1.1`,
-and release 1.0 is commit 31a1ef9, tagged `v1.0`. `doc/release.rst` says
-how to rebuild each.
+**Status: release 1.3 is the last release; the layout after it mends two
+layout faults and is not signed off.** Release 1.3's `clk` and `rst_n` pins
+are two minimum widths wide (64 nm on M7, 48 nm on M5), which the kit
+forbids (M7.W.3, M5.W.3), and signal wires on M3 pass 21 nm from the M3
+pads of the power grid's via stacks, where the kit wants 25 nm (M3.S.2).
+The sign-off drc sees neither: the flow's deck that it runs keeps no marker
+for a gap at a short edge and checks W.3 only on short shapes, and it reads
+a sample of the die's windows. `scripts/short_edges` measures these rules
+over the whole GDS and stands in for the drc there (`signoff/pending`,
+`runs/own_checks.rst`).
+
+The fourteenth layout pass (`runs/pass14.rst`) has both pins one track wide
+and covers each grid via pad to 38 nm ahead of routing. `short_edges` finds
+no width fault and 2 M3.S.2 gaps of 24 nm left, against 2,611 on the
+thirteenth pass, which mended the pins alone (`runs/pass13.rst`). The
+sign-off command's recorded run on the fourteenth pass (`runs/signoff.csv`)
+fails `slack` on two shift-mode hold paths from scan inputs (-17.3 ps at
+FF), which the ECO rounds, repairing on the functional constraints alone,
+do not see; every other check passes. Both misses stand in
+`signoff/pending`, so no release has been cut from this layout.
+
+Release 1.3 mends the ring half of the start handshake across resets: `busy`
+now holds until the outcome of a search is set, the ring judges the end of a
+search only once a core that left reset can no longer capture its request
+again, and a ring reset returns the search fields one cycle after it drops
+the request (`runs/handshake_resets.rst`). Its database is the twelfth
+layout pass (`runs/pass12.rst`), on which the sign-off command's release run
+gives SIGNOFF PASS. Release 1.3 is commit fcc6428, tagged `v1.3`. Release
+1.2 is commit ffe8248, tagged `v1.2`, release 1.1 is commit ed4dac6, tagged
+`v1.1`, and release 1.0 is commit 31a1ef9, tagged `v1.0`.
+`doc/release.rst` says how to rebuild each.
 
 Release 1.2 added a field of spare cells for metal-only changes, a scripted
 stage that makes such a change, and a routing rule for the SRAM clock
@@ -64,7 +80,7 @@ run. The release run on the same database gave SIGNOFF PASS
 | edges | `smp_` east; `est_`, ring, scan north; clock south-west | floorplan check passes; the read-back finds every LEF pin on its edge | `scripts/outline`, `make readback` |
 | layers | signals M1 to M7, M8 and M9 power | `routing` passes with top layer M7 | sign-off |
 | IR drop | within 2.5% per rail, 3 mW per SRAM | 1.31% (VSS), 1.19% (VDD) | sign-off |
-| DRC, LVS | clean | 0 DRC violations beyond the stock blocks' markers; LVS passes | sign-off |
+| DRC, LVS | clean | 0 DRC violations beyond the stock blocks' markers on the sampled windows; LVS passes. The `clk` and `rst_n` pins break M7.W.3 and M5.W.3, which that run did not show (see Status) | sign-off |
 | phase lengths | 1,024 / 12,288 / 2,048 / 1,024 cycles at M = 4 | 1,024 / 12,288 / 2,048 / 1,024 | bench `test=workload` in sign-off |
 | bank read | three cycles, issue to lane register | three cycles | `tests/run_store_tb.sh`, `tests/run_bank_gate_tb.sh` |
 | size | about 50,000 cells | 51,115 synthesized and 20 macros, 56,827 placed at the end, 514 of them spares | sign-off, `scripts/slvt_share` |
@@ -75,6 +91,29 @@ run. The release run on the same database gave SIGNOFF PASS
 Timing through the SRAMs rests on their typical-only view with a 10% derate,
 so those paths' slacks are estimates.
 
+### The layout after release 1.3
+
+The fourteenth layout pass, at commit c7ac7f1's flow, has the same RTL,
+outline, placement and tree as the thirteenth and its own routing
+(`runs/pass14.rst`). Its figures are from the sign-off command's recorded
+run on it (`runs/signoff.csv`, recorded from the commit that adds
+`runs/pass14.rst`) and the project's own checks on the same database.
+
+| figure | fourteenth pass | run |
+|---|---|---|
+| setup slack, SS | +5.7 ps | sign-off |
+| hold slack, func | +9.5 ps (SS), +7.6 ps (TT), +5.4 ps (FF) | sign-off |
+| shift mode | setup +658.5 ps; hold -5.2 ps (SS), -14.1 ps (TT), -17.3 ps (FF), on `scan_in[5]` and `scan_in[6]` only: a miss | sign-off `slack` fails |
+| port skew, clock pin slew | 20.9 ps, 32.1 ps | sign-off |
+| clock insertion / skew | 306.9 / 52.3 ps (SS), 250.4 / 51.7 (TT), 220.8 / 52.6 (FF) | `scripts/clock_tree` |
+| IR drop, power | 1.31%, 99.2 mW | sign-off |
+| size | 56,458 cells placed (7.7% SLVT), 7,734.1 um2 of cells, 582,143 um of wire | sign-off, `scripts/slvt_share` |
+| DRC | 0 beyond the stock blocks' markers (49,231 in stock rules), on 90 of 450 windows | sign-off `drc` |
+| short edges, whole die | no width fault; 2 gaps of 24 nm against 25 (M3.S.2): a miss; in rules the sign-off drc counts as stock, M1.S.2 10,086, M1.S.4 4,631, M1.S.5 2,007, M4.S.3 33 | `scripts/short_edges` |
+| LVS, function | LVS passes; bench, coverage, mutants and gate-level runs as for release 1.3 | sign-off |
+
+The verdict of that run is SIGNOFF FAIL on `slack` alone (29 checks pass).
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with the arithmetic, the store schedule, the floorplan and the clocking.
@@ -83,8 +122,8 @@ so those paths' slacks are estimates.
 - `doc/design_review.rst`: the plan review and what covers each finding.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views.
 - `doc/release.rst`: the release notes of 1.2, 1.1 and 1.0.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something; `runs/pass12.rst` for the current figures, `runs/handshake_resets.rst` for the handshake mends and `runs/eco_rehearsal.rst` for the metal-only change.
-- `views/`: the hand-off text views of the twelfth pass (LEF, late and early Liberty at SS, TT and FF, SDC per mode), written by `make release-views` and compared with a fresh build by the sign-off command's `rebuilt` check.
+- `runs/`: the run table (`runs.csv`) and a record of each run that decided something; `runs/pass12.rst` for release 1.3's figures, `runs/pass13.rst` and `runs/pass14.rst` for the layout after it, `runs/handshake_resets.rst` for the handshake mends and `runs/eco_rehearsal.rst` for the metal-only change.
+- `views/`: the hand-off text views of the fourteenth pass, which no release carries yet (release 1.3's are at its tag) (LEF, late and early Liberty at SS, TT and FF, SDC per mode), written by `make release-views` and compared with a fresh build by the sign-off command's `rebuilt` check.
 
 ## Building and testing
 
@@ -102,7 +141,9 @@ signoff/zealand_cde.toml --only lock,design,bench,coverage,mutants`, the
 store, peak search and bank gate unit benches (the last also on a copy
 with the gate enable tied high, which must fail), the four-state reset
 check, the sizing
-check (the RTL elaborates at `NUM_MULT` = 4 and stops at 2), the flow through
+check (the RTL elaborates at `NUM_MULT` = 4 and stops at 2), the
+short-edge measurement on a generated clean layout and on one with faulty
+short edges (which must fail), the flow through
 placement, `signoff run --early` on the placed database and the floorplan
 check (and the same check on a bad input, which must fail), and the spare
 stage with its check (and the same check on a database without spares,
@@ -116,7 +157,8 @@ It runs synthesis, floorplan, scan replacement, power grid, placement, the
 spare field, scan stitching, clock tree, routing, a two-round timing ECO on the routed
 database, finishing and the hand-off views (GDS, LEF,
 Liberty per corner, netlist, SPEF, SDC per mode), then the sign-off command
-and the project's own checks (`scripts/run_own_checks`). Stages are single
+and the project's own checks (`scripts/run_own_checks`, which includes
+`scripts/short_edges` on the GDS). Stages are single
 make targets (`make synth`, `place`, `spares`, `cts`, `route`, `eco`, `finish`, `views`), each
 restarting from the previous stage's database in `build/zealand_cde`. A stage
 runs again when the content of its inputs changes, not their dates, and the
@@ -181,7 +223,24 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-These are known and stay as they are in release 1.3 (`doc/release.rst`).
+On the layout after release 1.3 (`runs/pass14.rst`, `signoff/pending`):
+
+- Shift-mode hold from `scan_in[5]` to `sequencer.est_value[14]_reg/SI` is
+  -17.3 ps at FF (-14.1 TT, -5.2 SS), and from `scan_in[6]` to
+  `ingest.ingest_cycles[20]_reg/SI` -15.3 ps at FF. The ECO rounds repair
+  hold on `constraints/func.sdc` alone, which does not time these port
+  paths; release 1.3 met them by +2.4 ps.
+- Two M3 gaps of 24 nm against the kit's 25 nm (M3.S.2), where a signal
+  wire's via pad ends under a covered grid via pad.
+- The sign-off drc can't see gaps at short edges, nor W.3 on long shapes,
+  and reads a sample of the die's windows: `scripts/short_edges` stands in,
+  and the item is listed as a `tool:` row. It does not judge the rules that
+  the sign-off drc counts as stock (M1.S.2, M1.S.4-5, M4 to M7 S.3), whose
+  counts it prints.
+
+These are known and stay as they are in release 1.3 (`doc/release.rst`),
+whose layout also has the two pin width faults and the same grid via pads;
+its M3 gaps were not measured, as its database is not on this machine.
 
 - Three of the 37 clock branches end more than 20 ps late against the
   registers' mean after extraction at SS, all of them SRAMs: score bank 0
