@@ -104,3 +104,7 @@ short edges, judged         not measured      2 (M3.S.2)
 
 The power figures and the IR drop rest on the SRAM's typical-only view and
 are estimates.
+
+With those rows, ``signoff run signoff/zealand_cde.toml --only slack`` on
+the same database reads the check as open (``open: slack``), so a whole run
+would end SIGNOFF OPEN; that whole run was not made.
