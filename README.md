@@ -13,12 +13,13 @@ ASAP7 at 1.06 GHz: about 50,000 cells and twenty `fakeram_256x64` macros
 
 ![Layout](runs/final.png)
 
-**Status: release 1.3 is the last release; the layout after it mends two
-layout faults and is not signed off.** Release 1.3's `clk` and `rst_n` pins
-are two minimum widths wide (64 nm on M7, 48 nm on M5), which the kit
-forbids (M7.W.3, M5.W.3), and signal wires on M3 pass 21 nm from the M3
-pads of the power grid's via stacks, where the kit wants 25 nm (M3.S.2).
-The sign-off drc sees neither: the flow's deck that it runs keeps no marker
+**Status: release 1.3 is the last release; the layout after it mends its
+pin faults and all but two of the M3 gaps below, and is not signed off.**
+Release 1.3's `clk` and `rst_n` pins are two minimum widths wide (64 nm on
+M7, 48 nm on M5), which the kit forbids (M7.W.3, M5.W.3). Its power grid's
+via stacks leave M3 pads with 34 nm edges, and on a rebuild with only the
+pins mended 2,611 signal wires passed 21 nm from them, where the kit wants
+25 nm (M3.S.2). The sign-off drc sees neither: the flow's deck that it runs keeps no marker
 for a gap at a short edge and checks W.3 only on short shapes, and it reads
 a sample of the die's windows. `scripts/short_edges` measures these rules
 over the whole GDS and stands in for the drc there (`signoff/pending`,
@@ -229,7 +230,7 @@ On the layout after release 1.3 (`runs/pass14.rst`, `signoff/pending`):
   -17.3 ps at FF (-14.1 TT, -5.2 SS), and from `scan_in[6]` to
   `ingest.ingest_cycles[20]_reg/SI` -15.3 ps at FF. The ECO rounds repair
   hold on `constraints/func.sdc` alone, which does not time these port
-  paths; release 1.3 met them by +2.4 ps.
+  paths; on release 1.3 every shift-mode hold path met by +2.4 ps or more.
 - Two M3 gaps of 24 nm against the kit's 25 nm (M3.S.2), where a signal
   wire's via pad ends under a covered grid via pad.
 - The sign-off drc can't see gaps at short edges, nor W.3 on long shapes,
