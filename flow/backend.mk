@@ -39,7 +39,7 @@ $(BUILD_DIR)/cts.odb: $(call stamp,flow/cts.tcl flow/clock_report.tcl flow/bank_
 	$(call run_stage,flow/cts.tcl,$(THREADS),cts)
 	grep -E "^(Clock|Run record)" $(BUILD_DIR)/cts.log
 
-$(BUILD_DIR)/global_route.odb: $(call stamp,flow/global_route.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/global_route.odb: $(call stamp,flow/global_route.tcl flow/shift_hold.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/cts.odb
 	$(call run_stage,flow/global_route.tcl,$(ROUTE_THREADS),global_route)
 	grep -E "^Run record" $(BUILD_DIR)/global_route.log
 
@@ -48,7 +48,7 @@ $(BUILD_DIR)/route.odb: $(call stamp,flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FIL
 	grep -E "^(Detailed route|Run record)" $(BUILD_DIR)/route.log
 
 # Timing repair on the extracted routed database in two rounds, with the repaired nets routed again
-$(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl flow/bank_gates.tcl flow/spare_check.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.odb: $(call stamp,flow/eco.tcl flow/shift_hold.tcl flow/bank_gates.tcl flow/spare_check.tcl $(BACKEND_SCRIPTS) $(SDC_FILES)) $(BUILD_DIR)/route.odb
 	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco_1,ECO_ROUND=1)
 	$(call run_stage,flow/eco.tcl,$(ROUTE_THREADS),eco,ECO_ROUND=2)
 	grep -h -E "^(ECO|Run record)" $(BUILD_DIR)/eco_1.log $(BUILD_DIR)/eco.log

@@ -107,6 +107,13 @@ check_spares $block {}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
+# Shift-mode hold (flow/shift_hold.tcl), at the same margin
+source flow/shift_hold.tcl
+shift_paths_free
+shift_port_hold "ECO round $round, before repair"
+repair_timing -hold -hold_margin 5
+shift_port_hold "ECO round $round, after repair"
+shift_paths_held
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -115,16 +115,14 @@ repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 15
 
-# Shift-mode hold at the scan inputs. Functional mode holds them at 0, so for
-# this repair they are freed with the shift budget's minimum delay, and
-# scan_en is freed so that the SI pins are timed.
-unset_case_analysis [get_ports {scan_in[*]}]
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock ring_clk -min 0 [get_ports {scan_in[7]}]
+# Shift-mode hold (flow/shift_hold.tcl): the scan paths that only shift
+# mode times, with the scan ports' budgets counted as sign-off counts them.
+source flow/shift_hold.tcl
+shift_paths_free
+shift_port_hold "global route, before repair"
 repair_timing -hold -hold_margin 15
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports {scan_in[*]}]
+shift_port_hold "global route, after repair"
+shift_paths_held
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

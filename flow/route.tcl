@@ -24,6 +24,34 @@ filler_placement -prefix FILL_ $fill
 global_connect
 check_placement
 
+# M3 wire ends
+# The kit wants 25 nm from an M3 edge of at most 36 nm to a longer edge
+# (M3.S.2). The technology LEF's end-of-line rule asks 18 nm, from ends
+# narrower than 25 nm, and only where a parallel edge runs beside the end, so
+# on the fourteenth pass two signal wire ends stood 24 nm from a grid via pad's
+# cover. The router gets the kit's figure here, for every end of at most 36 nm
+# whatever runs beside it. The database keeps the rule, so the ECO rounds'
+# routes follow it too. Tip to tip stays at the LEF's 31 nm (M3.S.4).
+proc kit_end_of_line {tech layer_name space width} {
+  set layer [$tech findLayer $layer_name]
+  set rules [$layer getTechLayerSpacingEolRules]
+  if {[llength $rules] != 1} {
+    error "$layer_name has [llength $rules] end-of-line spacing rules, where one was expected"
+  }
+  set rule [lindex $rules 0]
+  puts [format "%s end of line, LEF: %d nm from ends under %d nm, parallel edge %s" $layer_name \
+    [$rule getEolSpace] [$rule getEolWidth] [expr {[$rule isParallelEdgeValid] ? "required" : "not required"}]]
+  $rule setEolSpace $space
+  $rule setEolWidth $width
+  $rule setParallelEdgeValid 0
+  puts [format "%s end of line, routed: %d nm from ends under %d nm, parallel edge not required" $layer_name \
+    [$rule getEolSpace] [$rule getEolWidth]]
+}
+if {$dbu != 1000} {
+  error "the end-of-line figures are in nm, and the database has $dbu units a micron"
+}
+kit_end_of_line [[ord::get_db] getTech] M3 25 37
+
 # Detailed route
 set trunk_layers {M6 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
