@@ -107,9 +107,14 @@ check_spares $block {}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
-# Shift-mode hold (flow/shift_hold.tcl), at the same margin
+# Shift-mode paths (flow/shift_hold.tcl), at the same margins. repair_design
+# leaves a net alone while the case analysis holds it constant, so the nets
+# from the scan input buffers to the first flops of their chains, over 200 um
+# long, are repaired for slew only here: on the fifteenth pass's first ECO
+# the SI pin of chain 0's first flop read 406 ps at SS, against 320.
 source flow/shift_hold.tcl
 shift_paths_free
+repair_design -slew_margin 10 -cap_margin 10
 shift_port_hold "ECO round $round, before repair"
 repair_timing -hold -hold_margin 5
 shift_port_hold "ECO round $round, after repair"
