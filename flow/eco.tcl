@@ -111,10 +111,16 @@ repair_timing -hold -hold_margin 5
 # leaves a net alone while the case analysis holds it constant, so the nets
 # from the scan input buffers to the first flops of their chains, over 200 um
 # long, are repaired for slew only here: on the fifteenth pass's first ECO
-# the SI pin of chain 0's first flop read 406 ps at SS, against 320.
+# the SI pin of chain 0's first flop read 406 ps at SS, against 320. The
+# first round only: in the second, on the same pass, this repair_design
+# stopped with RSZ-0074 on a slew buffer's net that the first round had
+# added (no global route tree to its 16 loads). The sign-off electrical
+# check judges the slew on the final database.
 source flow/shift_hold.tcl
 shift_paths_free
-repair_design -slew_margin 10 -cap_margin 10
+if {$round == 1} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 shift_port_hold "ECO round $round, before repair"
 repair_timing -hold -hold_margin 5
 shift_port_hold "ECO round $round, after repair"
