@@ -82,3 +82,9 @@ pass14,c7ac7f1,global_route,5.2,0.0,15.0,0,,7733.2
 pass14,c7ac7f1,route,5.7,0.0,-1.7,,0,7733.2
 pass14,c7ac7f1,eco_1,5.7,0.0,5.4,,0,7734.1
 pass14,c7ac7f1,eco,5.7,0.0,5.4,,0,7734.1
+pass15,8817a48,global_route,5.2,0.0,15.0,0,,7732.7
+pass15,8817a48,route,6.7,0.0,4.5,,0,7732.7
+pass15,8817a48,eco_1,6.7,0.0,5.3,,0,7733.8
+pass15,8817a48,eco,6.7,0.0,5.3,,0,7733.8
+pass15,73ff809,eco_1,6.5,0.0,5.3,,0,7734.3
+pass15,33ac02d,eco,6.5,0.0,5.3,,0,7734.3
