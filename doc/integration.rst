@@ -12,8 +12,8 @@ are in the LEF abstract.
 
 The measured figures in these notes come from the tenth layout pass
 (release 1.1), a clean rebuild of commit 42d82db (``runs/pass10.rst``),
-unless a paragraph names another. The views in ``views/`` are the fourteenth
-pass's, which no release carries; a release's views are at its tag.
+unless a paragraph names another. The views in ``views/`` are release
+1.4's; each release's views are at its tag.
 
 Clock
 -----

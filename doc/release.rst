@@ -1,6 +1,112 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's RTL on a new layout that mends three layout
+faults of release 1.3 which the sign-off drc does not show. The ports,
+registers, timing budgets, outline and the use of the block
+(:doc:`integration`) are those of release 1.3. In the LEF view only the
+``clk`` and ``rst_n`` pins change: each is one track wide.
+
+Release 1.4 is the fifteenth layout pass (``runs/pass15.rst``): the flow of
+commit 33ac02d, restarted at global route from the tree database of the
+same inputs, ``make views THREADS=10 RUN=pass15``. The sign-off command's
+release run on that database, ``signoff run signoff/zealand_cde.toml
+--release -j 14`` from commit c1de9a6, gives SIGNOFF PASS:
+31 checks pass, and ``frozen``, ``antenna`` and ``levels`` are not
+applicable. The figures are those of the recorded run on the same database
+(``--record -j 14`` from commit 6cc7333, ``runs/signoff.csv``).
+``signoff/pending`` holds one row of the project's own, the ``tool:`` row
+for what the sign-off drc does not see, under which
+``scripts/short_edges`` passes on this database. The release is the commit
+tagged ``v1.4``. The database was not rebuilt from an empty
+build folder. The stages through the tree have the same inputs at the
+release commit as the tree database used here (the stage checksums left
+them as they were), so ``make signoff THREADS=10`` in a fresh clone is
+expected to give the same database; that rebuild was not run.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Pins (``flow/floorplan.tcl``). Release 1.3's ``clk`` pin is 64 nm wide on
+  M7 and its ``rst_n`` pin 48 nm on M5, two minimum widths each, which the
+  kit forbids (M7.W.3, M5.W.3). Both are one track wide now, 32 nm and
+  24 nm.
+* Grid via pads (``flow/global_route.tcl``). Each stack of vias from an M2
+  rail to an M5 strap leaves a 90 x 34 nm pad on M3 whose 34 nm edges are
+  short edges to the kit, which wants 25 nm from them to a longer edge
+  (M3.S.2), where the router keeps 18 nm. Each pad gets a 90 x 38 nm cover
+  of its own net before global routing.
+* M3 wire ends (``flow/route.tcl``). The technology LEF asks 18 nm from a
+  wire end, and only beside a parallel edge; the router now keeps the kit's
+  25 nm from every M3 end of at most 36 nm.
+* Shift-mode repairs (``flow/shift_hold.tcl``, ``flow/global_route.tcl``,
+  ``flow/eco.tcl``). The repairs read the functional constraints, which
+  hold the scan inputs, ``scan_en`` and ``test_mode`` at 0, so the paths
+  that only shift mode times got no hold repair and the nets from the scan
+  input buffers to the chains' first flops no slew repair. The global route
+  stage and both ECO rounds free those paths after the functional repair
+  and repair them, with the scan ports' budgets counted from the registers
+  that sign-off picks at each corner.
+* Short-edge measurement (``scripts/short_edges``, run by
+  ``scripts/run_own_checks`` and ``make signoff``). It measures M1 to M3
+  S.1 to S.5, M4 to M7 S.3 and W.3 over the whole GDS, where the sign-off
+  drc can't see them.
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are from the twelfth pass's recorded run (commit
+0c29c6f), release 1.4's from the recorded run above, and the clock tree,
+SLVT share and short-edge figures from ``scripts/run_own_checks --all`` on
+each database.
+
+============================  ======================  ======================
+figure                        release 1.3             release 1.4
+============================  ======================  ======================
+setup slack, SS               +9.8 ps                 +6.5 ps
+hold slack, SS / FF           +22.7 / +2.4 ps         +9.1 / +5.3 ps
+shift setup / hold            +659 / +2.4 ps          +658.6 / +5.3 ps
+port skew                     22.5 ps                 20.2 ps
+insertion, SS / TT / FF       305.7 / 247.0 / 216.6   308.0 / 250.8 / 221.1
+skew, SS / TT / FF            51.4 / 47.8 / 48.2      53.5 / 51.5 / 52.4
+clock pin slew, TT            32.2 ps                 31.9 ps
+IR drop, VSS / VDD            1.31% / 1.19%           1.31% / 1.21%
+power, workload               99.2 mW                 99.2 mW
+SLVT share                    7.6%                    7.7%
+placed cells                  56,827                  56,460
+cell area                     7,761.5 um2             7,734.3 um2
+wire length                   583,042 um              582,062 um
+DRC, sampled windows          0                       0
+W.3 faults at the pins        2 (M7, M5)              0
+short-edge gaps, judged       not measured            0
+LVS                           passes                  passes
+============================  ======================  ======================
+
+The power figures and the IR drop rest on the SRAM's typical-only view and
+are estimates. The RTL and bench are release 1.3's, and the recorded run's
+bench, coverage and mutant figures equal release 1.3's.
+
+What is open
+~~~~~~~~~~~~
+
+The points of release 1.3 on the clock branches, the spare field and
+synthesis, those of release 1.2 on scan of the spare flops and hold repair
+in a metal-only change, and those of release 1.1 below, stand; none of them
+was measured again on this layout.
+
+* The sign-off drc can't see gaps at short edges, nor W.3 on long shapes,
+  and reads a sample of the die's windows. ``scripts/short_edges`` stands
+  in (``signoff/pending``); it does not cover M8 and M9, the vias,
+  corner-to-corner spacing or M4 to M7's parallel run rules.
+* The global route stage's shift-mode hold repair inserted no buffer on the
+  scan input paths, and its ``repair_design`` does not see the scan input
+  nets; the first ECO round repairs both (``runs/pass15.rst``).
+* M2 keeps the technology LEF's end-of-line rule; the measurement finds no
+  M2 gap on this layout.
+
 Release 1.3
 -----------
 
@@ -119,10 +225,7 @@ metal-only change, and those of release 1.1 below, stand.
   the kit wants 25 nm (M3.S.2); the grid is the same in release 1.3. The
   flow's deck keeps no marker for a gap at a short edge, and the sign-off
   drc reads a sample of the die's windows. ``scripts/short_edges`` measures
-  these rules over the whole GDS. The layout after release 1.3
-  (``runs/pass14.rst``) has no width fault and 2 M3.S.2 gaps of 24 nm, but
-  misses shift-mode hold on two scan inputs by up to 17.3 ps, so no release
-  has been cut from it.
+  these rules over the whole GDS. Release 1.4 mends both.
 
 Rebuilding release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -133,3 +133,66 @@ edge longer than 36 nm (``polygons.not_interacting`` on
 ``edges.with_length(36.nm..100.mm)``), where the rule is about gaps to such
 an edge. The row stays
 in ``signoff/pending``, with the measurement standing in.
+
+Sign-off
+--------
+
+With the final views in ``views/`` (commit 6cc7333), the recorded run
+``signoff run signoff/zealand_cde.toml --record -j 14`` took 34 minutes and
+wrote its 26 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  electrical   13 of 13 items passed, 185 s
+   PASS  slack        39 of 39 items passed, 188 s
+   PASS  lvs          7 of 7 items passed, 303 s
+   PASS  drc          3 of 3 items passed, 1429 s
+           note: the deck ran on 90 of the die's 450 windows; --seed draws others
+           note: 49255 markers lie in 21 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS zealand_cde: 30 passed; not applicable: frozen, antenna, levels, record
+
+The worst slew is now 266.8 ps at SS, against 320. Hold is +5.3 ps at FF in
+both modes, on ``engine.address_generator.issued_fft_reg/SI``; the scan port
+paths are not among the worst. ``scripts/run_own_checks --all`` on the same
+database:
+
+.. code-block:: text
+
+   xcheck      PASS 606 core cycles, 56 ring cycles, 221 beats, no unknown control output
+   slvt_share  PASS 7.7% SLVT (limit 32%) of 56460 standard cells (LVT 52125, SLVT 4335, RVT 0, SRAM 0, with 0 taps and fillers; 20 macros left out) in build/zealand_cde/final.v
+   clock_tree  PASS insertion/skew ps: slow 308.0/53.5, typical 250.8/51.5, fast 221.1/52.4 (limits 350/80) in build/zealand_cde/final.odb
+   outline     PASS die aspect 2.0000, starting utilization 52.7%, floorplan check passed in build/zealand_cde/final.odb
+   scan_shift  PASS 8 chains, 5778 flops, flush and random patterns over 2398 cycles in build/zealand_cde/final.v
+   short_edges PASS no short edge breaks a judged rule in zealand_cde in build/zealand_cde/final.gds, layers M1 to M7; stock rules, not judged: M1.S.2 10007, M1.S.4 4607, M1.S.5 1999, M4.S.3 35; gaps inside or between kit cells, not judged: none
+
+``make readback`` on the views passed its 17 checks.
+
+==========================  ================  ================
+figure                      fourteenth pass   fifteenth pass
+==========================  ================  ================
+setup slack, SS             +5.7 ps           +6.5 ps
+hold slack, func SS / FF    +9.5 / +5.4 ps    +9.1 / +5.3 ps
+shift setup / hold          +658.5 / -17.3    +658.6 / +5.3 ps
+worst slew                  within 320 ps     266.8 ps (SS)
+port skew                   20.9 ps           20.2 ps
+clock pin slew              32.1 ps           31.9 ps
+IR drop, worst rail         1.31%             1.31%
+power, workload             99.2 mW           99.2 mW
+cell area                   7,734.1 um2       7,734.3 um2
+wire length                 582,143 um        582,062 um
+placed cells                56,458            56,460
+DRC, sampled windows        0                 0
+short edges, judged         2 (M3.S.2)        0
+M4.S.3 (stock, printed)     33                35
+==========================  ================  ================
+
+The power figures and the IR drop rest on the SRAM's typical-only view and
+are estimates. The release run on the same database is recorded in
+``doc/release.rst``.
+
+The release run on the same database, ``signoff run
+signoff/zealand_cde.toml --release -j 14`` from commit c1de9a6, which
+commits that record, ended ``SIGNOFF PASS zealand_cde: 31 passed; not
+applicable: frozen, antenna, levels``.

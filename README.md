@@ -13,38 +13,25 @@ ASAP7 at 1.06 GHz: about 50,000 cells and twenty `fakeram_256x64` macros
 
 ![Layout](runs/final.png)
 
-**Status: release 1.3 is the last release; the layout after it mends its
-pin faults and all but two of the M3 gaps below, and is not signed off.**
-Release 1.3's `clk` and `rst_n` pins are two minimum widths wide (64 nm on
-M7, 48 nm on M5), which the kit forbids (M7.W.3, M5.W.3). Its power grid's
-via stacks leave M3 pads with 34 nm edges, and on a rebuild with only the
-pins mended 2,611 signal wires passed 21 nm from them, where the kit wants
-25 nm (M3.S.2). The sign-off drc sees neither: the flow's deck that it runs keeps no marker
-for a gap at a short edge and checks W.3 only on short shapes, and it reads
-a sample of the die's windows. `scripts/short_edges` measures these rules
-over the whole GDS and stands in for the drc there (`signoff/pending`,
-`runs/own_checks.rst`).
+**Status: release 1.4 is the last release, signed off: the sign-off
+command's release run on its database gives SIGNOFF PASS.** Release 1.4 is
+release 1.3's RTL on a new layout, the fifteenth layout pass
+(`runs/pass15.rst`). Its `clk` and `rst_n` pins are one track wide (32 nm
+on M7, 24 nm on M5), each M3 pad of the power grid's via stacks is covered
+to 38 nm, and the router keeps the kit's 25 nm from every M3 wire end
+(M3.S.2). Its hold repairs cover the shift mode as sign-off times it
+(`flow/shift_hold.tcl`). The sign-off drc can't see gaps at short edges
+nor W.3 on long shapes, and reads a sample of the die's windows:
+`scripts/short_edges` measures those rules over the whole GDS and stands
+in for it there; on release 1.4 it finds no fault in a rule that it judges
+(`signoff/pending`, `runs/pass15.rst`).
 
-The fourteenth layout pass (`runs/pass14.rst`) has both pins one track wide
-and covers each grid via pad to 38 nm ahead of routing. `short_edges` finds
-no width fault and 2 M3.S.2 gaps of 24 nm left, against 2,611 on the
-thirteenth pass, which mended the pins alone (`runs/pass13.rst`). The
-sign-off command's recorded run on the fourteenth pass (`runs/signoff.csv`)
-fails `slack` on two shift-mode hold paths from scan inputs (-17.3 ps at
-FF), which the ECO rounds, repairing on the functional constraints alone,
-do not see; every other check passes. Both misses stand in
-`signoff/pending`, so no release has been cut from this layout.
-
-Release 1.3 mends the ring half of the start handshake across resets: `busy`
-now holds until the outcome of a search is set, the ring judges the end of a
-search only once a core that left reset can no longer capture its request
-again, and a ring reset returns the search fields one cycle after it drops
-the request (`runs/handshake_resets.rst`). Its database is the twelfth
-layout pass (`runs/pass12.rst`), on which the sign-off command's release run
-gives SIGNOFF PASS. Release 1.3 is commit fcc6428, tagged `v1.3`. Release
-1.2 is commit ffe8248, tagged `v1.2`, release 1.1 is commit ed4dac6, tagged
-`v1.1`, and release 1.0 is commit 31a1ef9, tagged `v1.0`.
-`doc/release.rst` says how to rebuild each.
+Release 1.4 is the commit tagged `v1.4`. Release 1.3 is commit
+fcc6428, tagged `v1.3`, release 1.2 is commit ffe8248, tagged `v1.2`,
+release 1.1 is commit ed4dac6, tagged `v1.1`, and release 1.0 is commit
+31a1ef9, tagged `v1.0`. `doc/release.rst` says what each changed and how to
+rebuild it. Release 1.3's layout has the pin width faults and the grid via
+pads that release 1.4 mends.
 
 Release 1.2 added a field of spare cells for metal-only changes, a scripted
 stage that makes such a change, and a routing rule for the SRAM clock
@@ -54,66 +41,47 @@ spare flop and eight spare gates, rerouted 20 nets on M2 to M6 with every
 other wire held, and the change's own sign-off configuration passed
 `frozen`, `equiv`, timing at every corner, DRC and LVS; the same change with
 one new cell in place of a spare failed `frozen` (`runs/eco_rehearsal.rst`).
-That rehearsal ran at commit 9c78d8d on release 1.2's database, and it was
-not repeated on the twelfth pass's.
+That rehearsal runs at commit 9c78d8d on release 1.2's database, and it was
+not repeated on a later release's database.
 
 ## Targets and results
 
-Figures are from the twelfth layout pass (flow at commit 9bd25b4, RTL at
-commit edd6b3c): the sign-off command's recorded run on its database
-(`runs/signoff.csv`, recorded from commit 0c29c6f, and `runs/pass12.rst`) and
-the project's own checks on the same database, unless a row names another
-run. The release run on the same database gave SIGNOFF PASS
-(`doc/release.rst`).
+Figures are from release 1.4, the fifteenth layout pass (flow at commit
+33ac02d, RTL at commit edd6b3c): the sign-off command's recorded run on its
+database (`signoff run signoff/zealand_cde.toml --record -j 14` from commit
+6cc7333, which wrote `runs/signoff.csv`; `runs/pass15.rst`)
+and the project's own checks on the same database, unless a row names
+another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | setup slack +9.8 ps (SS); hold slack +2.4 ps (worst, at FF), +22.7 ps at SS | sign-off |
+| core clock | 1.06 GHz (943 ps) at SS, 0.63 V, 100 C | setup slack +6.5 ps (SS); hold slack +5.3 ps (worst, at FF), +7.3 ps at TT, +9.1 ps at SS | sign-off |
 | uncertainty | setup 30 ps, hold 8 ps, at SS and FF | in both SDCs; the `sdc` check passes | sign-off |
 | ring clock | 100 MHz, asynchronous | `crossings` and `constrained` pass | sign-off |
-| modes | func and shift at 100 MHz, eight chains | shift setup slack +659 ps, hold +2.4 ps; 7 chains of 777 to 778 flops on `clk`, 1 of 338 on `ring_clk` | sign-off; `scripts/scan_shift` |
-| port budgets | 425 ps on `smp_*`, 375 ps on `est_*`, 5.0 ns on the ring | met at every corner; port skew 22.5 ps at most (`clk`, func, FF) against its limit of 47.2 ps | sign-off |
-| SLVT share | at most 32% of cells | 7.6% (4,325 of 56,827) | `scripts/slvt_share` |
-| clock insertion | at most 350 ps | 305.7 ps (SS), 247.0 ps (TT), 216.6 ps (FF) | `scripts/clock_tree` |
-| clock skew | within 80 ps | 51.4 ps (SS), 47.8 ps (TT), 48.2 ps (FF) | `scripts/clock_tree` |
-| clock pin slew | at most 60 ps | 32.2 ps worst at TT | sign-off |
+| modes | func and shift at 100 MHz, eight chains | shift setup slack +658.6 ps, hold +5.3 ps, scan port paths included; 7 chains of 777 to 778 flops on `clk`, 1 of 338 on `ring_clk` | sign-off; `scripts/scan_shift` |
+| port budgets | 425 ps on `smp_*`, 375 ps on `est_*`, 5.0 ns on the ring | met at every corner; port skew 20.2 ps at most (`clk`, func, SS) against its limit of 47.2 ps | sign-off |
+| SLVT share | at most 32% of cells | 7.7% (4,335 of 56,460) | `scripts/slvt_share` |
+| clock insertion | at most 350 ps | 308.0 ps (SS), 250.8 ps (TT), 221.1 ps (FF) | `scripts/clock_tree` |
+| clock skew | within 80 ps | 53.5 ps (SS), 51.5 ps (TT), 52.4 ps (FF) | `scripts/clock_tree` |
+| clock pin slew | at most 60 ps | 31.9 ps worst at TT | sign-off |
 | outline | 2:1 at 52% starting utilization, die fixed at RTL freeze | core 283.50 x 141.75 um, die 292.14 x 146.07 um (42,673 um2, the goal); 52.7% at the start of placement | `scripts/outline`, sign-off `goals` |
-| edges | `smp_` east; `est_`, ring, scan north; clock south-west | floorplan check passes; the read-back finds every LEF pin on its edge | `scripts/outline`, `make readback` |
+| edges | `smp_` east; `est_`, ring, scan north; clock south-west | floorplan check passes; the read-back finds every LEF pin on its edge (`make readback`, 17 checks pass); `clk` and `rst_n` one track wide (32 nm on M7, 24 nm on M5) | `scripts/outline`, `make readback` |
 | layers | signals M1 to M7, M8 and M9 power | `routing` passes with top layer M7 | sign-off |
-| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.31% (VSS), 1.19% (VDD) | sign-off |
-| DRC, LVS | clean | 0 DRC violations beyond the stock blocks' markers on the sampled windows; LVS passes. The `clk` and `rst_n` pins break M7.W.3 and M5.W.3, which that run did not show (see Status) | sign-off |
+| IR drop | within 2.5% per rail, 3 mW per SRAM | 1.31% (VSS), 1.21% (VDD) | sign-off |
+| DRC, LVS | clean | 0 DRC violations beyond the stock blocks' markers (49,255 in stock rules) on 90 of the die's 450 windows; LVS passes | sign-off |
+| short edges, whole die | the kit's M1 to M3 S.1 to S.5, M4 to M7 S.3 and W.3 | no fault in a judged rule; in the rules that the sign-off drc counts as stock, M1.S.2 10007, M1.S.4 4607, M1.S.5 1999, M4.S.3 35 | `scripts/short_edges` |
 | phase lengths | 1,024 / 12,288 / 2,048 / 1,024 cycles at M = 4 | 1,024 / 12,288 / 2,048 / 1,024 | bench `test=workload` in sign-off |
 | bank read | three cycles, issue to lane register | three cycles | `tests/run_store_tb.sh`, `tests/run_bank_gate_tb.sh` |
-| size | about 50,000 cells | 51,115 synthesized and 20 macros, 56,827 placed at the end, 514 of them spares | sign-off, `scripts/slvt_share` |
+| size | about 50,000 cells | 51,115 synthesized and 20 macros, 56,460 placed at the end, 514 of them spares; 7,734.3 um2 of cells, 582,062 um of wire | sign-off, `scripts/slvt_share` |
 | function | bench, coverage, mutants | 15 tests in 12 runs pass on the RTL and on both netlists; 99.7% lines, 99.0% branches; mutants 86.7% (26 of 30) and 95% in control logic | sign-off |
-| power | at most 116 mW on the workload (goal) | 99.2 mW on the workload, 74.8 mW of it the macros, 0.049 mW the spare field (release 1.2: 98.4 mW) | sign-off; `scripts/spare_power` |
-| spare field | metal-only changes | 514 cells in 22 clusters (57.8 um2), registers within 57.2 um of a cluster; change rehearsed on release 1.2: `frozen`, `equiv`, timing, DRC and LVS pass | `flow/spares.tcl`, `runs/eco_rehearsal.rst` |
+| power | at most 116 mW on the workload (goal) | 99.2 mW on the workload, 74.8 mW of it the macros | sign-off |
+| spare field | metal-only changes | 514 cells in 22 clusters, untouched and tied (the flow's spare check); change rehearsed on release 1.2: `frozen`, `equiv`, timing, DRC and LVS pass | `flow/spare_check.tcl`, `runs/eco_rehearsal.rst` |
 
 Timing through the SRAMs rests on their typical-only view with a 10% derate,
-so those paths' slacks are estimates.
-
-### The layout after release 1.3
-
-The fourteenth layout pass, at commit c7ac7f1's flow, has the same RTL,
-outline, placement and tree as the thirteenth and its own routing
-(`runs/pass14.rst`). Its figures are from the sign-off command's recorded
-run on it (`runs/signoff.csv`, recorded from the commit that adds
-`runs/pass14.rst`) and the project's own checks on the same database.
-
-| figure | fourteenth pass | run |
-|---|---|---|
-| setup slack, SS | +5.7 ps | sign-off |
-| hold slack, func | +9.5 ps (SS), +7.6 ps (TT), +5.4 ps (FF) | sign-off |
-| shift mode | setup +658.5 ps; hold -5.2 ps (SS), -14.1 ps (TT), -17.3 ps (FF), on `scan_in[5]` and `scan_in[6]` only: a miss | sign-off `slack` fails |
-| port skew, clock pin slew | 20.9 ps, 32.1 ps | sign-off |
-| clock insertion / skew | 306.9 / 52.3 ps (SS), 250.4 / 51.7 (TT), 220.8 / 52.6 (FF) | `scripts/clock_tree` |
-| IR drop, power | 1.31%, 99.2 mW | sign-off |
-| size | 56,458 cells placed (7.7% SLVT), 7,734.1 um2 of cells, 582,143 um of wire | sign-off, `scripts/slvt_share` |
-| DRC | 0 beyond the stock blocks' markers (49,231 in stock rules), on 90 of 450 windows | sign-off `drc` |
-| short edges, whole die | no width fault; 2 gaps of 24 nm against 25 (M3.S.2): a miss; in rules the sign-off drc counts as stock, M1.S.2 10,086, M1.S.4 4,631, M1.S.5 2,007, M4.S.3 33 | `scripts/short_edges` |
-| LVS, function | LVS passes; bench, coverage, mutants and gate-level runs as for release 1.3 | sign-off |
-
-The verdict of that run is SIGNOFF FAIL on `slack` alone (29 checks pass).
+so those paths' slacks are estimates, and so are the power and the IR drop.
+The distance from a register to its nearest spare cluster (57.2 um at
+most) and the spare field's power (0.049 mW at TT, `scripts/spare_power`)
+were measured on release 1.3's placement and not again.
 
 ## Documents
 
@@ -122,9 +90,9 @@ The verdict of that run is SIGNOFF FAIL on `slack` alone (29 checks pass).
 - `doc/memory_map.rst`: the rebanked memory map with the measured cycle counts.
 - `doc/design_review.rst`: the plan review and what covers each finding.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views.
-- `doc/release.rst`: the release notes of 1.2, 1.1 and 1.0.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something; `runs/pass12.rst` for release 1.3's figures, `runs/pass13.rst` and `runs/pass14.rst` for the layout after it, `runs/handshake_resets.rst` for the handshake mends and `runs/eco_rehearsal.rst` for the metal-only change.
-- `views/`: the hand-off text views of the fourteenth pass, which no release carries yet (release 1.3's are at its tag) (LEF, late and early Liberty at SS, TT and FF, SDC per mode), written by `make release-views` and compared with a fresh build by the sign-off command's `rebuilt` check.
+- `doc/release.rst`: the release notes of 1.4, 1.3, 1.2, 1.1 and 1.0.
+- `runs/`: the run table (`runs.csv`) and a record of each run that decided something; `runs/pass15.rst` for release 1.4's figures, `runs/pass12.rst` for release 1.3's, `runs/pass13.rst` and `runs/pass14.rst` for the layouts between them, `runs/handshake_resets.rst` for the handshake mends and `runs/eco_rehearsal.rst` for the metal-only change.
+- `views/`: the hand-off text views of release 1.4 (LEF, late and early Liberty at SS, TT and FF, SDC per mode), written by `make release-views` and compared with a fresh build by the sign-off command's `rebuilt` check.
 
 ## Building and testing
 
@@ -224,36 +192,35 @@ reason from a report, a review or a failing test.
 
 ## Open items
 
-On the layout after release 1.3 (`runs/pass14.rst`, `signoff/pending`):
+On release 1.4 (`runs/pass15.rst`, `signoff/pending`):
 
-- Shift-mode hold from `scan_in[5]` to `sequencer.est_value[14]_reg/SI` is
-  -17.3 ps at FF (-14.1 TT, -5.2 SS), and from `scan_in[6]` to
-  `ingest.ingest_cycles[20]_reg/SI` -15.3 ps at FF. The ECO rounds repair
-  hold on `constraints/func.sdc` alone, which does not time these port
-  paths; on release 1.3 every shift-mode hold path met by +2.4 ps or more.
-- Two M3 gaps of 24 nm against the kit's 25 nm (M3.S.2), where a signal
-  wire's via pad ends under a covered grid via pad.
 - The sign-off drc can't see gaps at short edges, nor W.3 on long shapes,
   and reads a sample of the die's windows: `scripts/short_edges` stands in,
-  and the item is listed as a `tool:` row. It does not judge the rules that
-  the sign-off drc counts as stock (M1.S.2, M1.S.4-5, M4 to M7 S.3), whose
-  counts it prints.
-
-These are known and stay as they are in release 1.3 (`doc/release.rst`),
-whose layout also has the two pin width faults and the same grid via pads;
-its M3 gaps were not measured, as its database is not on this machine.
-
-- Three of the 37 clock branches end more than 20 ps late against the
-  registers' mean after extraction at SS, all of them SRAMs: score bank 0
-  (+25.9 ps), spectrum bank 3 (+24.1 ps) and spectrum bank 15 (+22.6 ps).
-  Every clock gate branch ends within 17.3 ps. The skew keeps 28.6 ps of
-  margin (`runs/pass12.rst`).
-- Hold at FF is +2.4 ps, under the flow's repair margin of 5 ps, which the
-  last ECO round could not restore (`runs/pass12.rst`).
-- On the twelfth pass's placement the spare field has 22 clusters, none
-  between x = 84 and 175 um, and a register there can be 57.2 um from the
-  nearest cluster (27.2 um on release 1.2's placement). The metal-only
-  change was rehearsed on release 1.2's database only.
+  and the item is listed as a `tool:` row. The measurement does not judge
+  the rules that the sign-off drc counts as stock (M1.S.2, M1.S.4-5, M4 to
+  M7 S.3), whose counts it prints, and does not cover M8 and M9, the vias,
+  corner-to-corner spacing or M4 to M7's parallel run rules.
+- The global route stage's shift-mode hold repair inserted no buffer on the
+  scan input paths (RSZ-0064, -10.8 ps left), and its `repair_design` does
+  not see the nets from the scan input buffers to the chains' first flops,
+  which case analysis holds constant there. The first ECO round repairs
+  both. Why the hold repair at global route inserted nothing was not
+  analysed.
+- The router keeps the kit's short-edge spacing on M3 only; M2 keeps the
+  technology LEF's end-of-line rule (18 nm, beside a parallel edge). The
+  measurement finds no M2 gap on release 1.4.
+- Release 1.4's database was built from the tree database onwards, not from
+  an empty build folder (`runs/pass15.rst`).
+- On release 1.3's layout three of the 37 clock branches ended more than
+  20 ps late against the registers' mean after extraction at SS, all of
+  them SRAMs (score bank 0 +25.9 ps, spectrum bank 3 +24.1 ps, spectrum
+  bank 15 +22.6 ps; `runs/pass12.rst`). The branches were not measured
+  again on release 1.4; its skew is 53.5 ps at SS against the limit of 80.
+- On release 1.3's placement the spare field has 22 clusters, none between
+  x = 84 and 175 um, and a register there can be 57.2 um from the nearest
+  cluster (27.2 um on release 1.2's placement); release 1.4's placement was
+  not measured. The metal-only change was rehearsed on release 1.2's
+  database only.
 - Synthesis of the mended RTL gives 51,115 cells, 2.7% more than release
   1.2's 49,774 for three more flip-flops, and the cell area is 2.2% larger.
   The cause was not analysed.
